@@ -1,0 +1,104 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through the plan and reported only faults they could show. A second reading of the plan and the requirements added cases S1 to S4. Each row gives the failing case, its severity, the fix made in the specification (or the reason for none) and the test or run that covers it. Rows whose cover is still to come say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Each key has one two-entry bucket, so a third key with the same hash cannot be stored. The first refusal comes at a median of about 280 hosts, and about 10% of adds are refused at 2,048 hosts. The plan gave no outcome for a full bucket.
+     - high
+     - The one-bucket probe is kept, since the lookup is fixed by the requirements. A refused add is counted and logged with its key, modem, operation and lease data, and the specification states the usable capacity from the Poisson fill.
+     - testbench run ``fill``; capacity table of the reference model
+   * - R2
+     - With no write mask, a lease add into entry 1 re-encoded entry 0. A double error in entry 0 then became a valid entry with a wrong key, and a lookup of the true key missed with a clean ECC status.
+     - high
+     - The unchanged entry is written back raw, exactly as read. A lease add into a bucket with an uncorrectable entry is refused, counted and logged.
+     - testbench run ``ecc``
+   * - R3
+     - With a pointer that moves past each winner and a per-requester refused flag, periodic traffic refused one request again and again (the learn unit at cycles 0, 5, 10 and on).
+     - medium
+     - Each requester owns one arbitration cycle in four, from a slot count cleared by the core reset. A refused request is reissued to arrive in its owner's cycle and wins, so no request is refused more than once.
+     - testbench run ``contention``; an assertion in every requester that a reissued request is never refused
+   * - R4
+     - Two flipped key bits in a host entry made it not match, so the packet went to range search and left with a clean verdict.
+     - medium
+     - An uncorrectable entry in the probed bucket gives ``DROP_ECC`` unless the other entry matches without error.
+     - testbench run ``ecc``
+   * - R5
+     - A write held in the core half through the table clear was performed after a short ``mgmt_rst_n``, and its acknowledgement completed the next read, which returned the wrong data.
+     - medium
+     - ``mgmt_rst_n`` is also synchronized into ``core_clk``, drops a held transfer that has not reached the learn unit or a bank and discards the acknowledgement of one that has. After the reset the management half waits until the core half reports that it is idle.
+     - testbench run ``reset_mgmt``, with the reset started in each ``mgmt_clk`` cycle of a write and of a read
+   * - R6
+     - The kit's macro models start at X and OR each write into the old word, so the table clear left every word X and control outputs went unknown.
+     - low
+     - The project's own simulations use plain-write models of the three macros.
+     - the four-state reset simulation (to come with the first full pass)
+   * - R7
+     - With plain striping the first probe of every full-list search was word 7 on one bank and the second on another (12.5% load each, the others 3% to 6%).
+     - low
+     - The stripe is rotated by the list number: bank = (word + list number) mod 8.
+     - per-bank load table of the reference model; testbench run ``workload``
+   * - R8
+     - Read as a flop row in front of the macro, edge 2 added a cycle, 3,440 flops and short hold paths.
+     - high as read
+     - The macro's own input register is edge 2, and the arbiter drives the pins from the stations. About 1,100 hold buffers are budgeted for the macro inputs.
+     - cell count of the first placed netlist; hold at the fast corner in the first full pass (to come); the per-bank latency script (to come)
+   * - R9
+     - The farthest sinks are about 605 um of route from the northwest pin, which puts insertion at 349 to 379 ps with LVT buffers against the 350 ps limit.
+     - medium
+     - SLVT trunk and cluster buffers, and a 300 ps aim for the first tree.
+     - insertion and skew script at the first tree (to come)
+   * - R10
+     - The range row written as {list, word index [3]} read as two bits and addressed four rows.
+     - low
+     - The row is {list number, word [3]}, with the seven-bit list number {group, list select}.
+     - reference model; testbench runs ``commit`` and ``vectors``
+   * - R11
+     - The column slots were narrower than the macros' LEF widths, the descriptor band was partly blocked, and M5 and M7 were named as crossing layers although they run vertically.
+     - low
+     - Columns are sized from the LEF, rows have 12 um gaps (25 um beside the flow-map strips), and M6 is the one horizontal layer over the macros.
+     - floorplan check in CI; first global-route congestion map (to come)
+   * - R12
+     - Under a hand-built trunk the tree builder does not balance gated branches (a recorded ASAP7 case: 72 gates, 84 ps of skew against 25 ps with the stock tree).
+     - medium
+     - Each clock gate sits directly under one trunk tap, and its gated net is listed with the tap nets.
+     - insertion and skew script over gated leaves (to come)
+   * - R13
+     - A one-bit operation, the key, the modem index and 18 bits of lease data made 95 bits, so lease bit 95 was never read.
+     - low
+     - The operation is two bits, and the two spare codes are counted and logged as errors.
+     - testbench runs ``fill`` and ``vectors`` (each spare code)
+   * - R14
+     - Every macro input needs 50 ps of hold, and the 3,228 write-data pins are driven from the broadcast bus, which is short near the learn unit; the budget counted only the address and enable pins.
+     - low
+     - 1,000 to 3,000 hold buffers are budgeted, and the macro clock pins may be clocked up to 30 ps ahead of the register leaves. Lanes and the group table scale with the number of lanes.
+     - hold at the fast corner and the cell count of the first full pass (to come)
+   * - S1
+     - A lease add for a key already stored had no defined result. Read as a key-and-modem match, an add (K, M2) after (K, M1) filled the second entry and M1 kept passing; a late delete (K, M1) read as a key match removed M2's lease.
+     - high
+     - An add whose key is stored replaces that entry, even in a full bucket. A delete removes an entry only when both key and modem match, and counts a delete miss otherwise.
+     - reference model; testbench runs ``ecc`` and ``vectors``
+   * - S2
+     - A delete was refused when the other entry of its bucket was damaged, so a revoked host kept passing, and the log could not tell a refused delete from a refused add.
+     - high
+     - A delete that matches a healthy entry is performed, with the damaged entry written back raw. The log records the operation and the lease data of every refused event.
+     - testbench run ``ecc``
+   * - S3
+     - Eight contexts allow 32 cycles of residence at one verdict every four cycles. With the three spare stations in use, 3.25 dependent reads of about nine cycles each take 29 cycles, so refusals and slot waits push a lane below the rate.
+     - medium
+     - Twelve contexts a lane, sized for seven-cycle reads with refusals and slot waits.
+     - lane model of the reference model at four- and seven-cycle reads; testbench run ``workload``
+   * - S4
+     - The output budget counts clock insertion against the verdict outputs. A register at the spine leaves about 160 um of wire to the east edge, and with 300 to 350 ps of insertion only 30 to 80 ps remain for clock-to-output, the wire and OCV.
+     - medium
+     - The verdict output registers sit at the east end of their row gap, on that gap's clock branch, with a pipeline register from the spine in front of them.
+     - output timing after the clock tree in the first full pass (to come)

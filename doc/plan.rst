@@ -1,0 +1,309 @@
+Greybull-SAV specification
+==========================
+
+Greybull-SAV checks the source address of every upstream packet from the chip's 16 service groups (up to 4,096 modems) before it is forwarded. Each packet arrives as a descriptor with a flow ID, a tag and a 64-bit key, and leaves as a verdict with the same tag. The engine looks the descriptor up in three tables held in 20 SRAM banks: the flow map, the host table and the range lists. The banks surround one crossbar, which joins two lookup lanes, the learn unit and the control port to every bank. The learn unit is the only writer of the tables. It applies DHCP lease events and the writes that software makes through the register port.
+
+The block is one flat ASAP7 level, ``sav``, clocked at 1.0 GHz by ``core_clk``. The register port runs on the 100 MHz ``mgmt_clk``, asynchronous to the core. Ports, registers and the ordering rules seen at the ports are in the Greybull-SAV interface document. This document gives the function, the structure and the derivation of the main sizes.
+
+Lookup
+------
+
+A lookup reads the flow map, then the host table, then on a host miss the range list of the flow's group. The result code is the first that applies:
+
+1. The flow-map word of the flow ID is read and decoded. An uncorrectable word gives ``DROP_ECC``. An entry whose valid bit is clear gives ``DROP_FLOW``. An entry whose verify flag is clear gives ``PASS_UNVERIFIED``.
+2. The key is IPv4 when its bits ``[63:32]`` are zero, else IPv6. If the entry's flag for that family is clear, the result is ``DROP_FAMILY``.
+3. The host word of the key's bucket is read and both entries are decoded. An entry matches when it is not uncorrectable, its valid bit is set, and its key and modem equal the descriptor's key and the flow entry's modem. A match gives ``PASS_HOST``.
+4. With no match, an uncorrectable entry in the bucket gives ``DROP_ECC``, because the damaged entry's key cannot be compared.
+5. With no match and the entry's range flag clear, the result is ``DROP_NO_MATCH``.
+6. Otherwise the group table entry of the flow's group is read once, giving the active list and its length, and the list is searched as below. A range that holds the key gives ``PASS_RANGE``, else ``DROP_NO_MATCH``.
+
+The verdict carries the group field of the flow-map entry (0 when that word is uncorrectable) and the two ECC status bits, which report every flow-map word and host entry the lookup read, whether or not it decided the result.
+
+Range search
+~~~~~~~~~~~~
+
+A list holds up to 16 sorted, disjoint ranges in words 0 to length-1. Each word holds a low key and a high key, and a key lies in the range when low <= key <= high, compared as unsigned 64-bit numbers. The search is a binary search with a three-way compare, so it reads at most five words:
+
+.. code-block:: text
+
+   lo = 0; hi = length - 1
+   while lo <= hi:
+       mid = floor((lo + hi) / 2)
+       read word mid
+       if key < low:   hi = mid - 1
+       elif key > high: lo = mid + 1
+       else:           PASS_RANGE
+   DROP_NO_MATCH
+
+A list with length 0 gives ``DROP_NO_MATCH`` without a read. Software must keep each list sorted and disjoint; the result for any other list is still the one that the procedure above gives.
+
+Tables
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - macro
+     - banks
+     - word
+     - bank select
+     - row
+   * - flow map, 8,192 flows
+     - ``fakeram7_2048x39``
+     - 4 (fm0 to fm3)
+     - 32 data + 7 check bits
+     - flow ID ``[1:0]``
+     - flow ID ``[12:2]``
+   * - host table, 2,048 buckets of two entries
+     - ``fakeram7_256x256``
+     - 8 (hb0 to hb7)
+     - two entries of 120 data + 8 check bits
+     - hash ``[2:0]``
+     - hash ``[10:3]``
+   * - range lists, 64 groups of two lists
+     - ``fakeram_256x128``
+     - 8 (rb0 to rb7)
+     - low key ``[63:0]``, high key ``[127:64]``, no check bits
+     - (word + list number) mod 8
+     - {list number, word ``[3]``}
+
+Flow-map entry, data bits: ``[0]`` valid, ``[12:1]`` modem index, ``[18:13]`` SAV group, ``[19]`` verify, ``[20]`` IPv4 allowed, ``[21]`` IPv6 allowed, ``[22]`` range search on a host miss, ``[31:23]`` spare (stored and read back). The codeword is ``{check[6:0], data[31:0]}``.
+
+Host entry, data bits: ``[0]`` valid, ``[64:1]`` key, ``[76:65]`` modem index, ``[94:77]`` lease data, ``[119:95]`` spare (written as zero by lease events). The entry is ``{check[7:0], data[119:0]}``, entry 0 in word bits ``[127:0]`` and entry 1 in ``[255:128]``.
+
+Range lists: the list number is {group, list select}, seven bits. Word w of list L sits in range bank (w + L) mod 8 at row {L, w ``[3]``}, so a list's 16 words are spread over all eight banks, rotated by the list number. The first probe of a full list (word 7) therefore falls on a different bank for each list.
+
+Group table: 64 entries held in flip-flops, each with the active list select and the lengths of lists 0 and 1 (0 to 16). An epoch bit beside the table changes at every commit.
+
+The macros have no write mask, so a host write always writes both entries of the word. Their read data is valid in the cycle after an access.
+
+Hash
+----
+
+The bucket of a key is the low 11 bits of a CRC-16 with polynomial ``0x1021``, initial value ``0xFFFF``, no reflection and no final inversion, fed with the 64 key bits from bit 63 down to bit 0:
+
+.. code-block:: text
+
+   crc = 0xFFFF
+   for i = 63 down to 0:
+       feedback = crc[15] xor key[i]
+       crc = (crc << 1) & 0xFFFF
+       if feedback: crc = crc xor 0x1021
+   bucket = crc[10:0]; bank = bucket[2:0]; row = bucket[10:3]
+
+SEC-DED codes
+-------------
+
+Both codes are extended Hamming codes. For n data bits and k Hamming check bits (32 and 6 for the flow map, 120 and 7 for the host table), codeword positions 1 to n + k are numbered; the powers of two hold the check bits and the other positions hold data bits 0 to n-1 in increasing order (data bit 0 at position 3, bit 1 at 5, bit 2 at 6, bit 3 at 7, bit 4 at 9). Check bit i is the XOR of the data bits whose position has bit i set. The last check bit (``check[6]`` or ``check[7]``) is the XOR of all data and Hamming check bits, so that an all-zero word is a valid codeword.
+
+Decoding recomputes the check bits. The syndrome s is the XOR of the stored and recomputed Hamming bits, and p is the XOR of all stored bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - p
+     - result
+   * - 0
+     - 0
+     - clean
+   * - 0
+     - 1
+     - corrected (the overall parity bit was wrong; the data is good)
+   * - a check-bit position (a power of two)
+     - 1
+     - corrected (the data is good)
+   * - a data position no larger than n + k
+     - 1
+     - corrected: the data bit at position s is inverted
+   * - larger than n + k
+     - 1
+     - uncorrectable
+   * - not 0
+     - 0
+     - uncorrectable
+
+Learn unit
+----------
+
+The learn unit takes lease events from ``lease_`` and table commands from the control registers, and performs one at a time. A lease add or delete reads the key's host word, decodes both entries, decides by the table in the interface document, and writes the word back with the changed entry encoded afresh and the other entry exactly as read. Nothing else writes the host table in between, so the read-modify-write cannot race another write. A control host write is a read-modify-write in the same way. Flow-map and range writes are plain writes.
+
+Commit and drain
+~~~~~~~~~~~~~~~~
+
+``COMMIT`` writes the shadow list's length into the group table, inverts the group's active select and inverts the epoch bit, all in one cycle. A lane reads a group's entry together with the epoch bit when its range search starts, and counts its running searches by epoch. After a commit the learn unit holds every later ``RANGE_WRITE`` and ``COMMIT`` until no lane has a running search of the old epoch. The learn unit writes only shadow lists, so a search never reads a word that changes under it. Searches take at most about 40 cycles, so the hold is short.
+
+Table clear
+~~~~~~~~~~~
+
+When the core reset is released, the learn unit drives a row count from 0 to 2,047 to every bank at once, and each bank writes zero to that row (the 256-row banks write row count ``[7:0]``, eight times over). Zero is a valid codeword with the valid bits clear. The clear ends after 2,048 cycles, and only then do the ports take transfers.
+
+Crossbar
+--------
+
+Each of the four requesters (lane 0, lane 1, the learn unit and the control port) has a request register and a return register, and each bank has one request station for each requester, an arbiter and a return register. Every bank read has the same latency, so returns never collide at a requester and carry no tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - placed
+   * - 0
+     - request register (table, bank, row, and write for the learn unit)
+     - at the requester
+   * - 1
+     - request station, one per requester
+     - beside the bank
+   * - 2
+     - the macro's input register, driven by the arbiter from the stations
+     - inside the macro
+   * - 3
+     - bank return register, with the served requester's bit
+     - beside the bank
+   * - 4
+     - requester return register, after an AND-OR mux over the banks
+     - at the requester
+
+A read returns at edge 4, within the seven-cycle bound. Edges 5 to 7 are spare; a station added for placement is added for every bank. There is no register row in front of the macro.
+
+Arbitration and refusal
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot count runs from 0 to 3 (the number of requesters less one) and wraps. Every requester and every bank keeps its own copy, cleared by the core reset, so all copies agree. In the cycle where a bank's count is r, requester r owns the bank: its station, if loaded, wins. In other cycles the bank grants its stations in round-robin order, starting after the last winner. A station that is not granted is dropped, and its requester sees the refusal in its return slot at edge 4.
+
+A request loaded into the request register at the edge where the requester's count becomes c reaches the arbiter while the bank's count is c + 1 (mod 4). A refused request is therefore reloaded at an edge where the requester's count becomes r - 1 (mod 4), so that it arrives in its owner's cycle and wins. No request is refused more than once, and the testbench asserts this. A refused write is reissued in the same way, and the learn unit holds its write data until the write is granted.
+
+Writes come only from the learn unit. Its write data is on one broadcast bus per table, driven from a register that is loaded before the request and held until the grant. During the table clear the banks ignore their stations.
+
+Lanes
+-----
+
+A lane holds up to 12 descriptors at once, one in each context. Each context steps through the lookup, issuing one dependent read at a time: the flow-map read, the host read, and up to five range probes. The hash is computed while the flow read is in flight. Each cycle the lane's scheduler loads its request register from one context that is ready to issue. A refused request is reissued in the requester's own slot and goes first. Returned words pass a decode and compare pipeline of two stages, and the context then issues its next read or writes its verdict into the lane's verdict queue. The ingress register dispatches each descriptor to a lane with a free context, and the egress merges the lanes' verdict queues in round-robin order into the output register.
+
+Throughput and context count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the target mix a quarter of the descriptors go to range search. A full list takes up to five probes (3.25 reads a descriptor on average: one flow read, one host read and 1.25 range probes per descriptor at five probes per search), so one request slot a cycle gives a lane one verdict every 3.25 cycles at best. With four-edge returns and a two-stage decode, each dependent read occupies its context for about eight cycles, so a descriptor stays in the lane for about 3.25 x 8 + 4 = 30 cycles including dispatch and the verdict queue. One verdict every four cycles then needs 30 / 4 = 7.5 contexts. With all three spare stations in use the stay grows to about 3.25 x 11 + 4 = 40 cycles and 10 contexts; refusals and waits for the slot add more. Twelve contexts cover both, so a lane sustains one verdict every four cycles and two lanes give 500 verdicts per 1,000 cycles. The workload run of the testbench measures the figure.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - period (``func``)
+     - period (``shift``)
+     - source
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - north edge, within 20 um of the northwest corner
+   * - ``mgmt_clk``
+     - 10 ns
+     - 10 ns
+     - south edge
+
+In mode ``shift`` ``scan_en`` is 1 and both clocks run at 100 MHz. Flip-flops use synchronous resets, since no ASAP7 scan flip-flop has an asynchronous reset. Clock gates (the kit's ICG cell behind a wrapper) take ``scan_en`` on their test enable.
+
+The control port crosses between the clocks with a four-phase level handshake. The management half registers the request fields and raises a request level; the core half sees it through a two-stage synchronizer, performs the access and raises an acknowledge level with the read data held in a register; the management half sees that through a synchronizer and raises ``ctl_ack``. Both levels fall the same way. The held fields cross as qualified data: they are stable for at least two cycles of the receiving clock before the level that qualifies them arrives. The core half also sends a ready level (out of reset, clear ended, idle) to the management half, which takes a request only while it is high.
+
+Resets
+~~~~~~
+
+Each reset enters through a two-stage synchronizer in its own domain. ``mgmt_rst_n`` is also synchronized into ``core_clk``, where it drops a control transfer that has not yet reached the learn unit or a bank and discards the acknowledgement of one that has, and holds the core half's ready level low.
+
+The minimum lengths:
+
+- ``core_rst_n``: 8 ``core_clk`` cycles. A low level must be caught by the first synchronizer stage (one cycle), pass the second (one cycle) and reach every core register through the reset tree (one cycle), and the core must drop its ready level so that the management half cannot take a new request in the gap; 8 cycles leaves margin over these 3.
+- ``mgmt_rst_n``: 4 ``mgmt_clk`` cycles (40 ns). The management half needs two cycles to see the reset through its synchronizer and one to clear. In that time the core sees the reset through its own synchronizer (three ``core_clk`` cycles) and lowers its ready level, so that the management half, whose ready synchronizer is cleared by the reset, cannot see a stale ready after it.
+
+A transfer that meets a core reset stays held in the management half and is performed again after the clear. A transfer that meets a management reset is abandoned at the port. The interface document lists what is seen at the ports.
+
+Host table capacity
+-------------------
+
+Each key has exactly one two-entry bucket, as the lookup requires, so a third key that hashes to a full bucket cannot be stored and its add is refused, counted and logged. With a uniform hash over 2,048 buckets, the share of refused adds at a given number of hosts follows from the Poisson fill of the buckets. The reference model computes it (``model/capacity.py``), and the table below is its output. Software should treat about 2,000 hosts as the usable capacity; refused hosts fall back to range search when their flow allows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hosts offered
+     - share refused
+   * - 600
+     - about 1%
+   * - 2,048
+     - about 10%
+   * - 4,096
+     - about 27%
+
+Size
+----
+
+The plan counts about 45,000 cells at two lanes before timing repair: lanes 24,000, bank logic 5,000, macro hold buffers 1,000 to 3,000, return muxes of the learn unit and the control port 5,000, learn unit 4,000, control 3,000, group table 2,000, ingress and egress 1,000. The number of lanes is set to the value, from 1 to 3, whose first synthesis comes nearest to 50,000 cells. Runs record the counts.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.25 wide for 1 high, sized for 46% utilization (standard cells and macros over the core) at RTL freeze. The macros take 47,128 um2 (4 x 3,387, 8 x 2,793 and 8 x 1,404). A vertical spine in the middle holds the lanes, the return muxes, the group table and the port registers, with the learn unit and the control port at its south end. Ten banks lie on each side in columns whose pin edges face the spine (orientation MY on the west, R0 on the east). The host banks, with the widest returns, are nearest the spine and the flow-map strips farthest out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column (west half)
+     - top row
+     - middle row
+     - bottom row
+   * - D (outermost)
+     - fm0, tall strip over the top and middle rows
+     -
+     - rb3
+   * - C
+     - fm1, tall strip
+     -
+     - rb2
+   * - B
+     - hb3
+     - rb0
+     - rb1
+   * - A (next to the spine)
+     - hb0
+     - hb1
+     - hb2
+
+The east half mirrors the west with fm2, fm3, hb4 to hb7 and rb4 to rb7 in the places of fm1, fm0, hb0 to hb3 and rb0 to rb3. Each column has a 12 um pin channel on its spine side for its bank logic, and macros keep at least 6 um from the die edge. The macros block M1 to M4. M6 is the one horizontal layer that crosses them, and carries the return and write buses to the outer columns. The gaps between rows carry the descriptor wires from the west edge and the verdict wires to the east edge.
+
+The floorplan script derives every coordinate from the macro sizes in their LEF and the measured cell area, so that the order of columns and rows above is the design and the numbers follow the outline.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+   * - ``desc_``
+     - west, middle band
+   * - ``verdict_``
+     - east, middle band
+   * - ``lease_``, ``ctl_``, ``mgmt_clk``, ``mgmt_rst_n``
+     - south, under the spine
+   * - ``core_clk``, ``core_rst_n``
+     - north, within 20 um of the northwest corner
+   * - ``scan_``
+     - north, near the spine
+
+The verdict output registers sit at the east end of their row gap, close to the pins, on that gap's clock branch, with a pipeline register from the spine in front of them. Their clock arrives late (far from the northwest root), and the 500 ps output budget counts from the mean clock arrival, so a register at the spine would leave too little time for a 160 um wire to the east edge.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the northwest corner. The trunk runs east in the channel above the top row to the spine, then down the spine on M7 and M6 at double width and spacing, with a branch along each row gap. The macros' clock pins hang on the register tree. Each clock gate sits under one trunk tap. The farthest sinks, the bank logic of rb7, are about 605 um of route from the pin, so the trunk and cluster buffers are SLVT and the first tree aims at 300 ps of insertion delay, inside the 350 ps limit, with at most 80 ps of skew.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails under the standard-cell rows and an M8 and M9 mesh over the block, joined to the rails and to the macros' M4 supply pins by via stacks and fed from block pins on M9. The static drop limit is 3% a rail, counting 3.0 mW for each 256x256 macro, 1.8 mW for each 256x128 and 2.0 mW for each 2048x39.
