@@ -13,45 +13,40 @@ module secded_decode #(
 
   function automatic int position(input int d);
     int pos;
-    int count;
-    pos = 0;
-    count = -1;
-    while (count < d) begin
+    pos = 2;
+    for (int index = 0; index <= d; index++) begin
       pos++;
-      if ((pos & (pos - 1)) != 0) begin
-        count++;
+      if ((pos & (pos - 1)) == 0) begin
+        pos++;
       end
     end
     return pos;
   endfunction
 
-  logic [HAMMING-1:0] expected;
-  logic [HAMMING-1:0] syndrome;
-  logic               parity;
-  logic               beyond;
+  logic [HAMMING-1:0][DATA-1:0] mask;
+  logic [HAMMING-1:0]           expected;
+  logic [HAMMING-1:0]           syndrome;
+  logic                         parity;
+  logic                         beyond;
 
-  always_comb begin
-    expected = '0;
-    for (int d = 0; d < DATA; d++) begin
-      for (int i = 0; i < HAMMING; i++) begin
-        if (((position(d) >> i) & 1) == 1) begin
-          expected[i] = expected[i] ^ data[d];
-        end
-      end
+  for (genvar d = 0; d < DATA; d++) begin : g_bit
+    localparam int POSITION = position(d);
+    for (genvar i = 0; i < HAMMING; i++) begin : g_mask
+      assign mask[i][d] = ((POSITION >> i) & 1) == 1;
     end
+  end
+
+  for (genvar i = 0; i < HAMMING; i++) begin : g_check
+    assign expected[i] = ^(data & mask[i]);
   end
 
   assign syndrome = expected ^ check[HAMMING-1:0];
   assign parity = ^{data, check};
-  assign beyond = int'(syndrome) > LAST;
+  assign beyond = 32'(syndrome) > LAST;
 
-  always_comb begin
-    corrected_data = data;
-    for (int d = 0; d < DATA; d++) begin
-      if (parity && int'(syndrome) == position(d)) begin
-        corrected_data[d] = ~data[d];
-      end
-    end
+  for (genvar d = 0; d < DATA; d++) begin : g_correct
+    localparam int POSITION = position(d);
+    assign corrected_data[d] = data[d] ^ (parity && 32'(syndrome) == POSITION);
   end
 
   assign corrected = parity && !beyond;
