@@ -261,7 +261,7 @@ The register port uses a four-phase handshake on ``mgmt_clk``:
 3. The host lowers ``ctl_req``.
 4. The engine lowers ``ctl_ack``. A new request may be raised in the next cycle.
 
-The engine takes a request only while it is out of reset, the table clear has ended and the core half of the port is idle, so ``ctl_ack`` can be many cycles away. A write to ``COMMAND`` is acknowledged only when the command is complete (a table write has been accepted by its bank, a read has returned), so a read that follows the acknowledgement of a write sees the new contents. A transfer takes about eight ``mgmt_clk`` cycles for a plain register.
+The engine takes a request only while it is out of reset, the table clear has ended and the core half of the port is idle, so ``ctl_ack`` can be many cycles away. A write to ``COMMAND`` is acknowledged only when the command is complete (a table write has been accepted by its bank, a read has returned), so a read that follows the acknowledgement of a write sees the new contents. A transfer to a plain register takes a few ``mgmt_clk`` cycles, most of them in the two synchronizers.
 
 Registers
 ~~~~~~~~~
@@ -347,7 +347,7 @@ Addresses are word addresses and every bit of ``ctl_addr`` is decoded. A read of
 
 Counters are 32 bits wide, wrap, count the event in the cycle it happens, and are cleared by a write of any value. A counter write and an event in the same cycle leave the counter at 0. A verdict counts when it is transferred at the verdict port.
 
-The log holds the first refused or bad lease event after it was last cleared. A later one while the log is valid sets only the overrun bit (it is still counted).
+The log holds the first refused or bad lease event after it was last cleared. A later one while the log is valid sets only the overrun bit (it is still counted). A write to ``LOG_INFO`` clears only the valid and overrun bits; the other fields keep the old event until the next one is logged. An event logged in the same cycle as that write is kept as the first event after the clear.
 
 Commands
 ~~~~~~~~
@@ -439,12 +439,12 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 - Every descriptor and lease event in the engine is discarded without a verdict, including those taken up to three cycles after ``core_rst_n`` falls. ``desc_ready``, ``lease_ready`` and ``verdict_valid`` are low from the third ``core_clk`` edge after ``core_rst_n`` falls.
 - All core registers, counters, the log, the staging and readback registers and the group table (active select 0, both lengths 0) return to 0.
 - When the reset is released, the learn unit clears every word of the 20 banks to zero, which is a valid, empty codeword. This takes 2,048 cycles. ``desc_ready`` and ``lease_ready`` rise, and the register port takes requests again, only when the clear has ended, about 2,060 cycles after ``core_rst_n`` rises.
-- A register transfer that the management half had taken before the reset is performed again after the clear, and then acknowledged. A write can thus take effect twice; a read returns the contents after the clear.
+- A register transfer that the management half had taken before the reset, and whose ``ctl_req`` is still high when the clear ends, is performed again after the clear and then acknowledged. A write can thus take effect twice; a read returns the contents after the clear.
 
 ``mgmt_rst_n`` alone:
 
 - ``ctl_ack`` goes low and the transfer in progress is abandoned. If its command had not yet reached the learn unit or a bank, it is dropped; otherwise it completes inside the engine and its acknowledgement is discarded.
 - The core's lookups, lease events and registers are not affected.
-- After the reset is released, the port takes a new request once the core half reports that it is idle.
+- After the reset is released, the port takes a new request once the core half reports that it is idle. A host that holds ``ctl_req`` high through the reset has it taken again as a new transfer.
 
 Both resets together act as both alone. No port takes a transfer while the logic behind it is in reset.

@@ -127,12 +127,12 @@ Decoding recomputes the check bits. The syndrome s is the XOR of the stored and 
 Learn unit
 ----------
 
-The learn unit takes lease events from ``lease_`` and table commands from the control registers, and performs one at a time. A lease add or delete reads the key's host word, decodes both entries, decides by the table in the interface document, and writes the word back with the changed entry encoded afresh and the other entry exactly as read. Nothing else writes the host table in between, so the read-modify-write cannot race another write. A control host write is a read-modify-write in the same way. Flow-map and range writes are plain writes.
+The learn unit takes lease events from ``lease_`` and table commands from the control registers, and performs one at a time. When both wait, they are taken in turn. A lease add or delete reads the key's host word, decodes both entries, decides by the table in the interface document, and writes the word back with the changed entry encoded afresh and the other entry exactly as read. Nothing else writes the host table in between, so the read-modify-write cannot race another write. A control host write is a read-modify-write in the same way. Flow-map and range writes are plain writes.
 
 Commit and drain
 ~~~~~~~~~~~~~~~~
 
-``COMMIT`` writes the shadow list's length into the group table, inverts the group's active select and inverts the epoch bit, all in one cycle. A lane reads a group's entry together with the epoch bit when its range search starts, and counts its running searches by epoch. After a commit the learn unit holds every later ``RANGE_WRITE`` and ``COMMIT`` until no lane has a running search of the old epoch. The learn unit writes only shadow lists, so a search never reads a word that changes under it. Searches take at most about 40 cycles, so the hold is short.
+``COMMIT`` writes the shadow list's length into the group table, inverts the group's active select and inverts the epoch bit, all in one cycle. A lane reads a group's entry together with the epoch bit when its range search starts, and counts its running searches by epoch. After a commit the learn unit holds every later ``RANGE_WRITE`` and ``COMMIT`` until no lane has a running search of the old epoch. Lease events and other commands go on meanwhile. A lane counts a search from the cycle it reads the group table, which it does on the return of every host read whose flow has range search on, so a count may stand for one cycle without a search; that only lengthens the hold. The learn unit writes only shadow lists, so a search never reads a word that changes under it. Searches take at most about 40 cycles, so the hold is short.
 
 Table clear
 ~~~~~~~~~~~
@@ -171,21 +171,21 @@ A read returns at edge 4, within the seven-cycle bound. Edges 5 to 7 are spare; 
 Arbitration and refusal
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot count runs from 0 to 3 (the number of requesters less one) and wraps. Every requester and every bank keeps its own copy, cleared by the core reset, so all copies agree. In the cycle where a bank's count is r, requester r owns the bank: its station, if loaded, wins. In other cycles the bank grants its stations in round-robin order, starting after the last winner. A station that is not granted is dropped, and its requester sees the refusal in its return slot at edge 4.
+A slot count runs from 0 to 3 (the number of requesters less one) and wraps. Every requester and every bank keeps its own copy, cleared by the core reset, so all copies agree. In the cycle where a bank's count is r, requester r owns the bank: its station, if loaded, wins. In other cycles the bank grants its stations in round-robin order, starting after the last round-robin winner (a win in the owner's cycle does not move the pointer). A station that is not granted is dropped, and its requester sees the refusal in its return slot at edge 4.
 
 A request loaded into the request register at the edge where the requester's count becomes c reaches the arbiter while the bank's count is c + 1 (mod 4). A refused request is therefore reloaded at an edge where the requester's count becomes r - 1 (mod 4), so that it arrives in its owner's cycle and wins. No request is refused more than once, and the testbench asserts this. A refused write is reissued in the same way, and the learn unit holds its write data until the write is granted.
 
-Writes come only from the learn unit. Its write data is on one broadcast bus per table, driven from a register that is loaded before the request and held until the grant. During the table clear the banks ignore their stations.
+Writes come only from the learn unit. Its write data is on one broadcast bus per table, driven from a register that is loaded one cycle before the request and held until the grant, so the data is stable at the macro pins for at least two cycles before the macro's edge. A served write also sets its requester's bit in the bank return register, which is the write's acknowledgement; the data returned with it is the old word and is not used. During the table clear the banks ignore their stations, and a request that meets the clear is refused.
 
 Lanes
 -----
 
-A lane holds up to 12 descriptors at once, one in each context. Each context steps through the lookup, issuing one dependent read at a time: the flow-map read, the host read, and up to five range probes. The hash is computed while the flow read is in flight. Each cycle the lane's scheduler loads its request register from one context that is ready to issue. A refused request is reissued in the requester's own slot and goes first. Returned words pass a decode and compare pipeline of two stages, and the context then issues its next read or writes its verdict into the lane's verdict queue. The ingress register dispatches each descriptor to a lane with a free context, and the egress merges the lanes' verdict queues in round-robin order into the output register.
+A lane holds up to 12 descriptors at once, one in each context. Each context steps through the lookup, issuing one dependent read at a time: the flow-map read, the host read, and up to five range probes. The hash is computed in its own pipeline cycle while the flow read is in flight. Each cycle the lane's scheduler loads its request register from one context that is ready to issue. A refused request is reissued in the requester's own slot and goes first there; other contexts go on issuing in the other slots. Returned words pass a decode stage and a compare stage, and the context then issues its next read or writes its verdict into the lane's verdict queue. The ingress register dispatches each descriptor to a lane with a free context, and the egress merges the lanes' verdict queues in round-robin order into the output register.
 
 Throughput and context count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the target mix a quarter of the descriptors go to range search. A full list takes up to five probes (3.25 reads a descriptor on average: one flow read, one host read and 1.25 range probes per descriptor at five probes per search), so one request slot a cycle gives a lane one verdict every 3.25 cycles at best. With four-edge returns and a two-stage decode, each dependent read occupies its context for about eight cycles, so a descriptor stays in the lane for about 3.25 x 8 + 4 = 30 cycles including dispatch and the verdict queue. One verdict every four cycles then needs 30 / 4 = 7.5 contexts. With all three spare stations in use the stay grows to about 3.25 x 11 + 4 = 40 cycles and 10 contexts; refusals and waits for the slot add more. Twelve contexts cover both, so a lane sustains one verdict every four cycles and two lanes give 500 verdicts per 1,000 cycles. The workload run of the testbench measures the figure.
+At the target mix a quarter of the descriptors go to range search. A full list takes up to five probes (3.25 reads a descriptor on average: one flow read, one host read and 1.25 range probes per descriptor at five probes per search), so one request slot a cycle gives a lane one verdict every 3.25 cycles at best. With four-edge returns, one decode stage, one compare and decision stage and one scheduling cycle, each dependent read occupies its context for seven cycles, so a descriptor stays in the lane for about 3.25 x 7 + 4 = 27 cycles including dispatch and the verdict queue. One verdict every four cycles then needs 27 / 4 = 6.8 contexts. With all three spare stations in use the stay grows to about 3.25 x 10 + 4 = 37 cycles and 9.2 contexts; refusals and waits for the slot add more. Twelve contexts cover both, so a lane sustains one verdict every four cycles and two lanes give 500 verdicts per 1,000 cycles. The workload run of the testbench measures the figure.
 
 Clocks and resets
 -----------------
