@@ -1,0 +1,91 @@
+# core clock
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# management clock
+create_clock -name mgmt_clk -period 10000 [get_ports mgmt_clk]
+set_clock_uncertainty -setup 30 [get_clocks mgmt_clk]
+set_clock_uncertainty -hold 8 [get_clocks mgmt_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views exist at the typical corner only, so their own delays carry a 10% derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256 */fakeram_256x128}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x256 */fakeram_256x128}]
+
+# Scan enable is held high in shift mode, which selects SI at every scan flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set mgmt_outside [at_mean_arrival mgmt_clk]
+
+# descriptor stream
+set_input_delay {*}$core_outside -max 400 [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {desc_valid desc_data[*]}]
+set_output_delay {*}$core_outside -max 400 [get_ports desc_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports desc_ready]
+
+# verdict stream
+set_input_delay {*}$core_outside -max 500 [get_ports verdict_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports verdict_ready]
+set_output_delay {*}$core_outside -max 500 [get_ports {verdict_valid verdict_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {verdict_valid verdict_data[*]}]
+
+# lease events
+set_input_delay {*}$core_outside -max 450 [get_ports {lease_valid lease_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {lease_valid lease_data[*]}]
+set_output_delay {*}$core_outside -max 450 [get_ports lease_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports lease_ready]
+
+# control port
+set_input_delay {*}$mgmt_outside -max 5000 [get_ports {ctl_req ctl_write ctl_addr[*] ctl_wdata[*]}]
+set_input_delay {*}$mgmt_outside -min 0 [get_ports {ctl_req ctl_write ctl_addr[*] ctl_wdata[*]}]
+set_output_delay {*}$mgmt_outside -max 5000 [get_ports {ctl_ack ctl_rdata[*]}]
+set_output_delay {*}$mgmt_outside -min 0 [get_ports {ctl_ack ctl_rdata[*]}]
+
+# scan ports
+set_input_delay {*}$core_outside -max 3000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# reset pins
+# The resets carry an arrival only so that the first synchronizer stages count as constrained. The bounds below time them.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$mgmt_outside 0 [get_ports mgmt_rst_n]
+
+# Both resets are asynchronous pins that only reset synchronizers sample, so their paths are bounded by one functional core period.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n mgmt_rst_n}]
+# The synchronizers resolve any arrival of a reset edge, so the reset pins have no hold check.
+set_false_path -hold -from [get_ports {core_rst_n mgmt_rst_n}]
+
+# The request level enters core_clk through a two-stage synchronizer, bounded by one functional core period.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks mgmt_clk] -to [get_pins u_ctl_port.u_sync_req.stage1_q*/D]
+# The request synchronizer resolves any arrival from mgmt_clk, so that path has no hold check.
+set_false_path -hold -from [get_clocks mgmt_clk] -to [get_pins u_ctl_port.u_sync_req.stage1_q*/D]
+
+# The acknowledge and ready levels enter mgmt_clk through two-stage synchronizers, bounded by one functional core period.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_pins {u_ctl_port.u_sync_ack.stage1_q*/D u_ctl_port.u_sync_ready.stage1_q*/D}]
+# The acknowledge and ready synchronizers resolve any arrival from core_clk, so those paths have no hold check.
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_ctl_port.u_sync_ack.stage1_q*/D u_ctl_port.u_sync_ready.stage1_q*/D}]
+
+# Synthesis names the mgmt_ request registers after the reg_ outputs that they drive.
+set held_request [get_cells {u_ctl_port.reg_write* u_ctl_port.reg_addr* u_ctl_port.reg_wdata*}]
+
+# Address, write flag and write data are held in mgmt_clk while the request level is synchronized, so one functional core period bounds them.
+set_max_delay -ignore_clock_latency 1000 -from $held_request -to [get_clocks core_clk]
+# The held request fields are stable whenever core_clk samples them, so they have no hold check.
+set_false_path -hold -from $held_request -to [get_clocks core_clk]
+
+# Read data is held in core_clk while the acknowledge level is synchronized, so one functional core period bounds it.
+set_max_delay -ignore_clock_latency 1000 -from [get_cells u_ctl_port.core_rdata_q*] -to [get_clocks mgmt_clk]
+# The held read data is stable whenever mgmt_clk samples it, so it has no hold check.
+set_false_path -hold -from [get_cells u_ctl_port.core_rdata_q*] -to [get_clocks mgmt_clk]

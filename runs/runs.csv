@@ -1,0 +1,10 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+grid-01a,none,pdn,,,,,,,,bring-up netlist; M8 straps across the rows left rails without vias (PDN-0179)
+grid-01b,none,pdn,,,,,,,,bring-up netlist; south edge VSS rail lost its vias with the core equal to the die (PSM-0069)
+grid-01c,none,pdn,,,,,,,,bring-up netlist; M8 over the SRAMs only and the core 1.08 um inside the die; grid connected
+scan-enable-01,none,place,,,,,,,,bring-up netlist; scan enable given 10 ns by max and min delay in the flow constraints
+flow-01,none,place,0.0,0.0,10.0,,,11066,82797,first RTL; SS setup and FF hold after repair with ideal clocks; no congestion figure
+flow-02,none,place,58.0,0.0,10.0,0,,10282,78176,timing-driven second pass; SS setup and FF hold with ideal clocks; overflow from global route without core_clk
+flow-03,none,place,58.0,0.0,10.0,0,,10282,78176,rerun of flow-02 from one make place; same figures
+scan-01,none,scan,,,,,,,78172,16 core_clk chains of 790 or 791 flops and one mgmt_clk chain of 93; 38294 um flop-to-flop
+cts-01,none,cts,5.9,0.0,7.4,,,11067,86151,stock SLVT tree with SRAMs tapped by arrival; insertion 515 ps and skew 223 ps at SS on the placement estimate; 6427 hold buffers
