@@ -8,3 +8,5 @@ flow-02,none,place,58.0,0.0,10.0,0,,10282,78176,timing-driven second pass; SS se
 flow-03,none,place,58.0,0.0,10.0,0,,10282,78176,rerun of flow-02 from one make place; same figures
 scan-01,none,scan,,,,,,,78172,16 core_clk chains of 790 or 791 flops and one mgmt_clk chain of 93; 38294 um flop-to-flop
 cts-01,none,cts,5.9,0.0,7.4,,,11067,86151,stock SLVT tree with SRAMs tapped by arrival; insertion 515 ps and skew 223 ps at SS on the placement estimate; 6427 hold buffers
+sizing-01-l1,6219ae1,synth,,,,,,5291,39422,NUM_LANES 1 trial
+sizing-01-l3,6219ae1,synth,,,,,,9733,71630,NUM_LANES 3 trial
