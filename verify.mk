@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/sav.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: bench function model cases early ci signoff-function
+.PHONY: bench function model cases early ci xcheck xcheck-bad
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
@@ -25,12 +25,37 @@ cases:
 	$(PYTHON) -m model.gen_cases build/cases/vectors.mem
 	cmp build/cases/vectors.mem tests/cases/vectors.mem
 
+# four-state reset simulation in Icarus: no control output unknown once each reset has acted
+XCHECK_DIR = build/xcheck
+XCHECK_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+XCHECK_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	iverilog -g2012 -o $(XCHECK_DIR)/sav.vvp -s reset_xcheck scripts/reset_xcheck.sv $(XCHECK_RTL) sim/*.sv $(XCHECK_CELLS) > $(XCHECK_DIR)/build.log 2>&1
+	vvp -n $(XCHECK_DIR)/sav.vvp > $(XCHECK_DIR)/run.log 2>&1
+	grep XCHECK $(XCHECK_DIR)/run.log
+	grep -q "^XCHECK PASS" $(XCHECK_DIR)/run.log
+
+# the same check on a copy whose desc_ready has no reset value must fail
+xcheck-bad:
+	@rm -rf $(XCHECK_DIR)/bad
+	@mkdir -p $(XCHECK_DIR)/bad
+	cp -r rtl $(XCHECK_DIR)/bad/
+	sed -i -f tests/cases/xcheck_no_ready_reset.sed $(XCHECK_DIR)/bad/rtl/desc_ingress.sv
+	! cmp -s rtl/desc_ingress.sv $(XCHECK_DIR)/bad/rtl/desc_ingress.sv
+	iverilog -g2012 -o $(XCHECK_DIR)/bad/sav.vvp -s reset_xcheck scripts/reset_xcheck.sv $(addprefix $(XCHECK_DIR)/bad/,$(XCHECK_RTL)) sim/*.sv $(XCHECK_CELLS) > $(XCHECK_DIR)/bad/build.log 2>&1
+	vvp -n $(XCHECK_DIR)/bad/sav.vvp > $(XCHECK_DIR)/bad/run.log 2>&1
+	grep -q "^XCHECK FAIL" $(XCHECK_DIR)/bad/run.log
+
 early: $(BUILD)/global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 ci:
 	$(MAKE) function
 	$(MAKE) cases
+	$(MAKE) xcheck
+	$(MAKE) xcheck-bad
 	$(MAKE) ci-flow
 	$(MAKE) early
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"

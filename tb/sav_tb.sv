@@ -1694,6 +1694,7 @@ module sav_tb;
   // commit
 
   localparam int COMMIT_GROUP = 7;
+  localparam int COMMIT_STORM = 24;
 
   // odd and even phases cover alternate slots of 256 keys, and every other pair of phases the other half of each slot
   function automatic logic [127:0] commit_word(input int phase, input int word);
@@ -1713,13 +1714,26 @@ module sav_tb;
     endcase
   endfunction
 
+  // a commit waits for searches of the old epoch, which take tens of cycles, so STATUS[2] must clear within a few reads
+  task automatic commit_drain_wait(inout bit drain_seen);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      suppress_read_check = 1'b1;
+      reg_read(ADDR_STATUS, status);
+      suppress_read_check = 1'b0;
+      if (status[2]) drain_seen = 1'b1;
+      polls++;
+    end while (status[2] && polls < 20);
+    if (status[2]) fail("STATUS[2] stayed set after a commit");
+  endtask
+
   task automatic test_commit();
     int          phase_lengths [4];
     int          flows [2];
-    logic [31:0] status;
     bit          drain_seen;
-    int          polls;
-    watchdog_ns = 90000.0;
+    watchdog_ns = 200000.0;
     phase_lengths = '{16, 16, 11, 25};
     flows = '{'h300, 'h301};
     bring_up(20, 5);
@@ -1751,19 +1765,20 @@ module sav_tb;
       idle_cycles(100);
       commit(COMMIT_GROUP, phase_lengths[phase]);
       command(OP_RANGE_WRITE, 28'({4'(commit_late_word(phase + 1)), 6'(COMMIT_GROUP)}));
-      polls = 0;
-      do begin
-        suppress_read_check = 1'b1;
-        reg_read(ADDR_STATUS, status);
-        suppress_read_check = 1'b0;
-        if (status[2]) drain_seen = 1'b1;
-        polls++;
-      end while (status[2] && polls < 20);
-      if (status[2]) fail("STATUS[2] stayed set after a commit");
+      commit_drain_wait(drain_seen);
       idle_cycles(100);
       traffic_burst = 1'b0;
       group_read(COMMIT_GROUP);
     end
+
+    // back-to-back commits of the two full lists under search load, so that searches of both epochs overlap
+    traffic_burst = 1'b1;
+    idle_cycles(100);
+    for (int n = 0; n < COMMIT_STORM; n++) begin
+      commit(COMMIT_GROUP, LIST_WORDS - n % 6);
+      commit_drain_wait(drain_seen);
+    end
+    traffic_burst = 1'b0;
     traffic_on = 1'b0;
     wait_quiet();
     idle_cycles(50);
@@ -1772,6 +1787,14 @@ module sav_tb;
     for (int w = 0; w < LIST_WORDS; w += 5) begin
       range_read(COMMIT_GROUP, w, 0);
       range_read(COMMIT_GROUP, w, 1);
+    end
+
+    // three commits on every group, after which list 0 is the shadow and keeps the middle length
+    for (int group = 0; group < GROUPS; group++) begin
+      commit(group, (3 * group) % 17);
+      commit(group, 1 + group % 15);
+      commit(group, LIST_WORDS + group % 16);
+      group_read(group);
     end
     counters_check();
     summary(drain_seen ? "STATUS[2] seen set after a commit" : "STATUS[2] never seen set");
