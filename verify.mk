@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/sav.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: bench function model cases early ci xcheck xcheck-bad
+.PHONY: bench function model cases early ci xcheck xcheck-bad scan-shift scan-shift-bad
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
@@ -47,6 +47,23 @@ xcheck-bad:
 	iverilog -g2012 -o $(XCHECK_DIR)/bad/sav.vvp -s reset_xcheck scripts/reset_xcheck.sv $(addprefix $(XCHECK_DIR)/bad/,$(XCHECK_RTL)) sim/*.sv $(XCHECK_CELLS) > $(XCHECK_DIR)/bad/build.log 2>&1
 	vvp -n $(XCHECK_DIR)/bad/sav.vvp > $(XCHECK_DIR)/bad/run.log 2>&1
 	grep -q "^XCHECK FAIL" $(XCHECK_DIR)/bad/run.log
+
+# shift through every scan chain of the stitched netlist
+SCAN_DB ?= build/backend/final.odb
+SCAN_CHAINS ?= build/backend/scan_chains.txt
+SCAN_DIR = build/scan_shift
+
+$(SCAN_DIR)/netlist.v: $(SCAN_DB)
+	@mkdir -p $(SCAN_DIR)
+	DB=$(SCAN_DB) NETLIST=$@ openroad -no_init -no_splash -exit scripts/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1
+
+scan-shift: $(SCAN_DIR)/netlist.v
+	$(PYTHON) scripts/scan_shift.py $(SCAN_DIR)/netlist.v $(SCAN_CHAINS) $(SCAN_DIR)/good
+
+# the same shift with two flops of one chain listed in each other's place must fail
+scan-shift-bad: $(SCAN_DIR)/netlist.v
+	awk -f tests/cases/scan_swap.awk $(SCAN_CHAINS) > $(SCAN_DIR)/bad_chains.txt
+	! $(PYTHON) scripts/scan_shift.py $(SCAN_DIR)/netlist.v $(SCAN_DIR)/bad_chains.txt $(SCAN_DIR)/bad
 
 early: $(BUILD)/global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
