@@ -327,3 +327,42 @@ Power grid
 ~~~~~~~~~~
 
 The grid has M1 and M2 rails under the standard-cell rows and an M9 mesh over the whole block, fed from block pins on M9. M8 straps lie only over the SRAM columns, where they join the macros' M4 supply pins to M9 through via stacks; over the cell rows the rails reach M9 directly by stacks from M2, because a stack from a rail cannot pass an M8 strap of the other net. The core sits 1.08 um inside the die so that the rails along the south edge keep their vias. The static drop limit is 3% a rail, counting 3.0 mW for each 256x256 macro, 1.8 mW for each 256x128 and 2.0 mW for each 2048x39.
+
+Verification
+------------
+
+The reference model (``model/``) implements the function of this document at transaction level, and its generator writes the lookup vectors in ``tests/cases/``. The self-checking testbench (``tb/``) is written from the interface document and checks every verdict by tag against its own model of the tables. It has twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``workload``
+     - back-to-back descriptors, a quarter on five-probe searches, lease events behind; prints ``verdicts_per_kcycle`` over a 4,000-cycle window; also the power workload
+   * - ``random``
+     - random flows, families, hosts and ranges with lease churn, counters and the log
+   * - ``commit``
+     - rewrites and commits during searches, a storm of back-to-back commits, commits in all 64 groups, the drain
+   * - ``ecc``
+     - single and double errors by raw writes, refusals with reason ``ECC``, deletes beside a damaged entry, replacement, wrong-modem deletes
+   * - ``contention``
+     - both lanes, the learn unit and the control port on one flow bank and one host bank
+   * - ``fill``
+     - colliding keys, ``FULL`` refusals, the log, its overrun and its clear, spare operation codes
+   * - ``backpressure``
+     - ``verdict_ready`` low at random and for long stalls, gaps on both input streams
+   * - ``ctlorder``
+     - every register and command, unmapped addresses, write-then-read of every table
+   * - ``reset_core``
+     - core reset at minimum length in traffic and during transfers, the held transfer, the first access after the clear
+   * - ``reset_mgmt``
+     - management reset at minimum length in every ``mgmt_clk`` cycle of a write and a read, during the clear and in traffic
+   * - ``reset_both``
+     - both resets together from power-up and at random offsets
+   * - ``vectors``
+     - the model's vectors and counters
+
+The project's own checks add a four-state reset simulation in Icarus (``make xcheck``), in which no control output is unknown once each reset has acted, and a shift through every scan chain of the stitched netlist (``make scan-shift``); CI shows each failing on a bad input.
+
+Four mutants of the first draw cannot change anything that this document defines at the ports, so no test can catch them: the test enable of one return-register clock gate inverted (the register then loads every cycle, but the lane reads it only after a grant), a lost reset of one entry of a lane's issue record (every reader checks the valid bits first, and the entry is refilled one cycle after reset), an extra load of a context's bucket (it reloads the hash of the same key), and round-robin arbitration in one host bank turned into fixed priority (the owner's cycle still bounds every request to one refusal, so only latency changes). The immediate assertions in the RTL check their rule only after reset; in a simulation that starts from random register values they can fire in the first cycles, before the synchronized reset reaches them.

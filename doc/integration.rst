@@ -1,0 +1,68 @@
+Greybull-SAV integration notes
+==============================
+
+The block is hardened flat as ``sav`` and is placed in the slot between the upstream MAC (west) and the packet forwarder (east). This page gives what chip integration needs beyond the ports and registers of the interface document.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 389.8 x 311.9 um (1.25:1), from 46% utilization at the first synthesis; fixed at RTL freeze
+   * - ``desc_`` pins
+     - west edge, middle band
+   * - ``verdict_`` pins
+     - east edge, middle band
+   * - ``lease_``, ``ctl_``, ``mgmt_clk``, ``mgmt_rst_n``
+     - south edge, under the spine
+   * - ``core_clk``, ``core_rst_n``
+     - north edge, within 20 um of the northwest corner
+   * - ``scan_``
+     - north edge, near the spine
+   * - signal layers
+     - M1 to M7; M8 and M9 carry the supplies
+   * - supplies
+     - ``VDD`` and ``VSS``, block pins on M9
+
+Timing budgets
+--------------
+
+Port delays count from the mean clock arrival at the block's registers, at SS (0.63 V, 100 C) with 5% OCV. Every port is registered inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside budget, in and out
+   * - ``desc_``
+     - ``core_clk``, 1.0 ns
+     - 400 ps
+   * - ``lease_``
+     - ``core_clk``
+     - 450 ps
+   * - ``verdict_``
+     - ``core_clk``
+     - 500 ps
+   * - ``ctl_``
+     - ``mgmt_clk``, 10 ns
+     - 5 ns
+   * - ``scan_``
+     - both, 10 ns in shift
+     - 300 ps in ``func``, 3 ns in ``shift``
+
+``core_clk`` and ``mgmt_clk`` are asynchronous; the only crossing is inside the control port. Both resets are asynchronous inputs, each synchronized inside the block, and need at least 8 ``core_clk`` cycles and 4 ``mgmt_clk`` cycles of assertion. Mode ``shift`` runs both clocks at 100 MHz with ``scan_en`` high; the 17 scan chains are 16 of ``core_clk`` flops and one of ``mgmt_clk`` flops, and each chain inverts at every stage.
+
+Power
+-----
+
+The IR-drop limit is 3% on each rail at the block level, counting 3.0 mW for each 256x256 macro, 1.8 mW for each 256x128 and 2.0 mW for each 2048x39. A chip-level grid that adds its own drop must share the limit with the block.
+
+Status of the hand-off views
+----------------------------
+
+The views (GDS, LEF, Liberty, flat netlist, SPEF at SS and FF, SDC of both modes) are built by the Makefile from the routed database. Until the block is signed off, the README lists what is open; figures that rest on the fakeram macros' typical-only Liberty are estimates.
