@@ -31,7 +31,7 @@ Outline and pins
 Timing budgets
 --------------
 
-Port delays count from the mean clock arrival at the block's registers, at SS (0.63 V, 100 C) with 5% OCV. Every port is registered inside the block.
+Port delays count from the mean clock arrival at the block's registers, at SS (0.63 V, 100 C) with 5% OCV. Every stream and control port is registered inside the block; the scan ports go straight to the first and from the last flop of their chains.
 
 .. list-table::
    :header-rows: 1
@@ -65,4 +65,4 @@ The IR-drop limit is 3% on each rail at the block level, counting 3.0 mW for eac
 Status of the hand-off views
 ----------------------------
 
-The views (GDS, LEF, Liberty, flat netlist, SPEF at SS and FF, SDC of both modes) are built by the Makefile from the routed database. Until the block is signed off, the README lists what is open; figures that rest on the fakeram macros' typical-only Liberty are estimates.
+The views (GDS, LEF, Liberty, flat netlist, SPEF at SS and FF, SDC of both modes) are to be built by the Makefile from the routed database; the target is not written yet. Until the block is signed off, the README lists what is open; figures that rest on the fakeram macros' typical-only Liberty are estimates.
