@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/sav.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: bench function model cases early ci xcheck xcheck-bad scan-shift scan-shift-bad
+.PHONY: bench function model cases early ci xcheck xcheck-bad scan-shift scan-shift-bad latency latency-bad
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
@@ -64,6 +64,20 @@ scan-shift: $(SCAN_DIR)/netlist.v
 scan-shift-bad: $(SCAN_DIR)/netlist.v
 	awk -f tests/cases/scan_swap.awk $(SCAN_CHAINS) > $(SCAN_DIR)/bad_chains.txt
 	! $(PYTHON) scripts/scan_shift.py $(SCAN_DIR)/netlist.v $(SCAN_DIR)/bad_chains.txt $(SCAN_DIR)/bad
+
+# read latency of every bank: four register edges from issue to return, each stage with its slack
+LATENCY_DB ?= build/backend/final.odb
+LATENCY_DIR = build/latency
+
+latency:
+	@mkdir -p $(LATENCY_DIR)
+	DB=$(LATENCY_DB) OUT=$(LATENCY_DIR)/slow.txt CORNER=slow openroad -no_init -no_splash -exit scripts/bank_latency.tcl > $(LATENCY_DIR)/slow.log 2>&1 || { tail -30 $(LATENCY_DIR)/slow.log; exit 1; }
+	cat $(LATENCY_DIR)/slow.txt
+
+# the same check against a bound of three cycles must fail
+latency-bad:
+	@mkdir -p $(LATENCY_DIR)
+	! DB=$(LATENCY_DB) OUT=$(LATENCY_DIR)/bad.txt BOUND=3 openroad -no_init -no_splash -exit scripts/bank_latency.tcl > $(LATENCY_DIR)/bad.log 2>&1
 
 early: $(BUILD)/global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global.odb -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
