@@ -49,10 +49,13 @@ module xbar_bank
     end
   end
 
-  // rows load every cycle and count only under their valid bit
+  // A row loads only with its own request. Loaded every cycle, the rows of all banks were equal, and synthesis
+  // merged them into one register far from most banks.
   for (genvar r = 0; r < NUM_REQ; r++) begin : g_station
     always_ff @(posedge clk) begin
-      station_row[r] <= req_row[r][ADDR_BITS-1:0];
+      if (match[r]) begin
+        station_row[r] <= req_row[r][ADDR_BITS-1:0];
+      end
     end
   end
 
