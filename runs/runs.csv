@@ -10,3 +10,4 @@ scan-01,none,scan,,,,,,,78172,16 core_clk chains of 790 or 791 flops and one mgm
 cts-01,none,cts,5.9,0.0,7.4,,,11067,86151,stock SLVT tree with SRAMs tapped by arrival; insertion 515 ps and skew 223 ps at SS on the placement estimate; 6427 hold buffers
 sizing-01-l1,6219ae1,synth,,,,,,5291,39422,NUM_LANES 1 trial
 sizing-01-l3,6219ae1,synth,,,,,,9733,71630,NUM_LANES 3 trial
+flow-04,89fa757,place,132.8,0.0,9.9,0,,10726,60242,per-bank station rows; SS setup and FF hold with ideal clocks
