@@ -12,7 +12,7 @@ Outline and pins
    * - item
      - value
    * - die
-     - 389.8 x 311.9 um (1.25:1), from 46% utilization at the first synthesis; fixed at RTL freeze
+     - 391.2 x 312.9 um (1.25:1), from 46% utilization (run flow-04); fixed at RTL freeze
    * - ``desc_`` pins
      - west edge, middle band
    * - ``verdict_`` pins

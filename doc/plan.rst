@@ -242,7 +242,7 @@ Each key has exactly one two-entry bucket, as the lookup requires, so a third ke
 Size
 ----
 
-The plan counts about 45,000 cells at two lanes before timing repair: lanes 24,000, bank logic 5,000, macro hold buffers 1,000 to 3,000, return muxes of the learn unit and the control port 5,000, learn unit 4,000, control 3,000, group table 2,000, ingress and egress 1,000. The number of lanes is set to the value, from 1 to 3, whose first synthesis comes nearest to 50,000 cells. The first synthesis gave the counts below (run sizing-01), so the block has two lanes. A lane came out at about 16,000 cells against the 12,000 planned, and the bank logic at about 13,000 against 5,000, mostly the 3,228 bank return flops and the gates that zero the write data during the table clear.
+The plan counts about 45,000 cells at two lanes before timing repair: lanes 24,000, bank logic 5,000, macro hold buffers 1,000 to 3,000, return muxes of the learn unit and the control port 5,000, learn unit 4,000, control 3,000, group table 2,000, ingress and egress 1,000. The number of lanes is set to the value, from 1 to 3, whose first synthesis comes nearest to 50,000 cells. The first synthesis gave the counts below (run sizing-01), so the block has two lanes. A lane came out at about 16,000 cells against the 12,000 planned, and the bank logic at about 13,000 against 5,000, mostly the 3,228 bank return flops and the gates that zero the write data during the table clear. Loading each station row only with its own request, so that every bank keeps its own stations, later raised the count to 57,254 (run flow-04).
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +295,7 @@ The outline is a rectangle 1.25 wide for 1 high, sized for 46% utilization (stan
 
 The east half mirrors the west with fm2, fm3, hb4 to hb7 and rb4 to rb7 in the places of fm1, fm0, hb0 to hb3 and rb0 to rb3. Each column has a 12 um pin channel on its spine side for its bank logic, and macros keep at least 6 um from the die edge. The macros block M1 to M4. M6 is the one horizontal layer that crosses them, and carries the return and write buses to the outer columns. The gaps between rows carry the descriptor wires from the west edge and the verdict wires to the east edge.
 
-The floorplan script derives every coordinate from the macro sizes in their LEF and the measured cell area, so that the order of columns and rows above is the design and the numbers follow the outline. It finds each macro by its master and its instance path (``g_flow[i].u_bank.g_sram.u_sram.u_macro`` for fm\ *i*, and ``g_host`` and ``g_range`` alike). From the first synthesis (54,560 cells, 7,429 um2 of standard cells) the die is 389.8 x 311.9 um at 46.0% utilization.
+The floorplan script derives every coordinate from the macro sizes in their LEF and the measured cell area, so that the order of columns and rows above is the design and the numbers follow the outline. It finds each macro by its master and its instance path (``g_flow[i].u_bank.g_sram.u_sram.u_macro`` for fm\ *i*, and ``g_host`` and ``g_range`` alike). With the per-bank stations (57,254 cells) the die is 391.2 x 312.9 um at 46.0% utilization (run flow-04); it is fixed at RTL freeze.
 
 Pins
 ~~~~

@@ -2,10 +2,14 @@ include = "signoff/sav.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+backend = "build/backend"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$backend/eco.odb"
+gds = "$backend/final.gds"
 
 [[mode]]
 name = "func"
