@@ -11,6 +11,12 @@ synth = "$flow/synth.v"
 odb = "$backend/eco.odb"
 gds = "$backend/final.gds"
 
+# the workload run's steady window gives the activity for power
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
