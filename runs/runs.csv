@@ -11,3 +11,6 @@ cts-01,none,cts,5.9,0.0,7.4,,,11067,86151,stock SLVT tree with SRAMs tapped by a
 sizing-01-l1,6219ae1,synth,,,,,,5291,39422,NUM_LANES 1 trial
 sizing-01-l3,6219ae1,synth,,,,,,9733,71630,NUM_LANES 3 trial
 flow-04,89fa757,place,132.8,0.0,9.9,0,,10726,60242,per-bank station rows; SS setup and FF hold with ideal clocks
+route-01a,none,route,,,,,,,,stopped by DRT-0509 after global route and repair; detailed_route no longer takes layer options
+route-01b,none,route,-16.8,-36.5,-25.3,0,1,11131,86608,SS setup and FF hold on extracted parasitics; SS hold -31.8 ps; one M3 spacing marker (VSS and net7000); fill stopped by DPL-0050 and was rerun with fillers of every Vt
+eco-01,none,eco,,,,,,,,repair fixed 4 setup endpoints and added 707 hold buffers; detailed route diverged (2048209 markers at 40% of the first pass) and was stopped; eco.odb kept as a copy of final.odb

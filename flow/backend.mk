@@ -1,0 +1,57 @@
+BUILD_BACKEND ?= build/backend
+KLAYOUT ?= klayout
+
+export BUILD_BACKEND
+
+.PHONY: scan cts route eco final clock-report
+
+scan: $(BUILD_BACKEND)/scan.odb
+cts: $(BUILD_BACKEND)/cts.odb
+route: $(BUILD_BACKEND)/final.odb
+eco: $(BUILD_BACKEND)/eco.odb
+final: $(BUILD_BACKEND)/final.gds
+
+# content stamps
+BACKEND_INPUTS_scan = $(BUILD)/place.hash flow/scan.tcl
+BACKEND_INPUTS_cts = $(BUILD_BACKEND)/scan.hash flow/cts.tcl constraints/func.sdc
+BACKEND_INPUTS_route = $(BUILD_BACKEND)/cts.hash flow/route.tcl constraints/func.sdc
+BACKEND_INPUTS_eco = $(BUILD_BACKEND)/route.hash flow/eco.tcl constraints/func.sdc
+BACKEND_INPUTS_final = $(BUILD_BACKEND)/eco.hash flow/finish.tcl flow/stream.py constraints/func.sdc
+
+$(BUILD_BACKEND)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@cat $(BACKEND_INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD_BACKEND)/scan.hash: $(BUILD)/placed.odb
+$(BUILD_BACKEND)/cts.hash: $(BUILD_BACKEND)/scan.odb
+$(BUILD_BACKEND)/route.hash: $(BUILD_BACKEND)/cts.odb
+$(BUILD_BACKEND)/eco.hash: $(BUILD_BACKEND)/final.odb
+$(BUILD_BACKEND)/final.hash: $(BUILD_BACKEND)/eco.odb
+
+# scan chains
+$(BUILD_BACKEND)/scan.odb: $(BUILD_BACKEND)/scan.hash $(BUILD)/placed.odb
+	$(OPENROAD) -log $(BUILD_BACKEND)/scan.log flow/scan.tcl
+
+# clock tree
+$(BUILD_BACKEND)/cts.odb: $(BUILD_BACKEND)/cts.hash $(BUILD_BACKEND)/scan.odb
+	$(OPENROAD) -log $(BUILD_BACKEND)/cts.log flow/cts.tcl
+
+# routing and fill
+# The stage writes route.odb, then final.odb and final.def once the rows are filled.
+$(BUILD_BACKEND)/final.odb: $(BUILD_BACKEND)/route.hash $(BUILD_BACKEND)/cts.odb
+	$(OPENROAD) -log $(BUILD_BACKEND)/route.log flow/route.tcl
+
+# The ECO keeps the routed database as it is when nothing needs repair.
+$(BUILD_BACKEND)/eco.odb: $(BUILD_BACKEND)/eco.hash $(BUILD_BACKEND)/final.odb
+	$(OPENROAD) -log $(BUILD_BACKEND)/eco.log flow/eco.tcl
+
+# netlist, parasitics and stream
+$(BUILD_BACKEND)/final.gds: $(BUILD_BACKEND)/final.hash $(BUILD_BACKEND)/eco.odb
+	$(OPENROAD) -log $(BUILD_BACKEND)/finish.log flow/finish.tcl
+	taskset -c $(CPUS) $(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(BUILD_BACKEND)/eco.def -rd gds_file=$@ \
+		-rd picture=$(BUILD_BACKEND)/final.png > $(BUILD_BACKEND)/stream.log 2>&1
+
+# clock check on the routed database
+clock-report: $(BUILD_BACKEND)/eco.odb
+	CLOCK_DB=$(BUILD_BACKEND)/eco.odb $(OPENROAD) -log $(BUILD_BACKEND)/clock_report.log scripts/clock_report.tcl

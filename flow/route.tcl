@@ -1,0 +1,114 @@
+set backend $::env(BUILD_BACKEND)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(NUM_CORES)
+
+# corners
+define_corners slow fast
+set sram_masters {fakeram7_2048x39 fakeram7_256x256 fakeram_256x128}
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach master $sram_masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+  }
+}
+read_db $backend/cts.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# layers
+# Signals and clocks stay on M2 to M7, leaving M8 and M9 to the grid. M2 and M3 lose more capacity than the upper layers
+# to leave room for pin access, which the placement estimate (M3 at 23% usage) can afford.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
+
+# global route
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_iterations 30 \
+  -congestion_report_file $backend/route_congestion.rpt
+set route_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
+  puts "global route: no congestion report found"
+  exit 1
+}
+puts "global route overflow: $overflow"
+write_db $backend/global_route.odb
+if {$overflow > 0} {
+  puts "global route has $overflow overflow; detailed routing is not started"
+  exit 1
+}
+
+# timing at global route
+# The scan enable is held low for the functional reports, and freed only where repair needs the shift paths.
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $label $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
+estimate_parasitics -global_routing
+report_slack "global route"
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+
+# repair on the global routes
+# Only where the global routes show a miss. The tree's non-default rules come off its nets first, since repair on a
+# routed clock net with a rule has stopped the global router (GRT-0183).
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack < 0 || $hold_slack < 0} {
+  foreach net [$block getNets] {
+    $net setNonDefaultRule NULL
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock core_clk 300 [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en]
+  set_min_delay 0 -from [get_ports scan_en]
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $backend/route_congestion_repair.rpt
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -global_routing
+  report_slack "after repair"
+  write_db $backend/global_route.odb
+}
+
+# detailed route
+detailed_route -output_drc $backend/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "detailed route violations: $violations"
+write_db $backend/route.odb
+
+# antennas
+# The kit's LEF has no antenna rules and no diode cell, so a violation stops the stage for an ECO instead of a repair here.
+set antenna_violations [check_antennas -report_file $backend/route_antenna.rpt]
+puts "antenna violations: $antenna_violations"
+if {$antenna_violations > 0} {
+  exit 1
+}
+
+# fill
+# Plain fillers only, because decap cells placed after routing can break M1 spacing to the wires.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+write_db $backend/final.odb
+write_def $backend/final.def

@@ -1,0 +1,130 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT_PS)] ? $::env(INSERTION_LIMIT_PS) : 350.0}]
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 80.0}]
+
+if {![info exists ::env(CLOCK_DB)] || ![file exists $::env(CLOCK_DB)]} {
+  puts "FAIL CLOCK_DB must name a routed database"
+  exit 1
+}
+
+# corners
+define_corners slow fast
+set sram_masters {fakeram7_2048x39 fakeram7_256x256 fakeram_256x128}
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach master $sram_masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+  }
+}
+read_db $::env(CLOCK_DB)
+set block [ord::get_db_block]
+
+# parasitics
+# A routed database is extracted here. One that is only placed falls back to the placement estimate, which the report says.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+if {$routed} {
+  # The extraction is read back for each corner, since extract_parasitics alone does not annotate both.
+  set spef [file rootname $::env(CLOCK_DB)]_clock.spef
+  define_process_corner -ext_model_index 0 rc
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  puts "parasitics: extracted from the routed wires"
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "parasitics: placement estimate, the database has no routed wires"
+}
+
+# sinks
+# Every flop, clock gate and SRAM clock pin is a sink. The ones that core_clk reaches are kept.
+set sinks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]} {
+    lappend sinks "[$inst getName]/CLK"
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend sinks "[$inst getName]/clk"
+  }
+}
+
+# The late latency of the rising edge at each sink, by corner, from the timer's own paths.
+sta::worst_slack_cmd max
+set arrivals {}
+set unclocked 0
+foreach name $sinks {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    puts "FAIL sink $name is not in the timing graph"
+    incr unclocked
+    continue
+  }
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} continue
+    if {$clock ne "core_clk"} continue
+    set time [expr {1e12 * [$path arrival]}]
+    if {![dict exists $found $corner] || $time > [dict get $found $corner]} {
+      dict set found $corner $time
+    }
+  }
+  $paths finish
+  dict for {corner time} $found {
+    dict lappend arrivals $corner [list $time $name]
+  }
+}
+
+set failures $unclocked
+foreach corner {slow fast} {
+  if {![dict exists $arrivals $corner]} {
+    puts "FAIL no core_clk sink has a propagated arrival at the $corner corner"
+    incr failures
+    continue
+  }
+  set ranked [lsort -real -index 0 [dict get $arrivals $corner]]
+  set earliest [lindex $ranked 0 0]
+  set latest [lindex $ranked end 0]
+  set skew [expr {$latest - $earliest}]
+  puts [format "%-5s sinks %6d  insertion %6.1f ps (limit %.0f)  skew %6.1f ps (limit %.0f)" $corner [llength $ranked] \
+    $latest $insertion_limit $skew $skew_limit]
+  puts "  latest sinks"
+  foreach entry [lrange [lreverse $ranked] 0 4] {
+    puts [format "    %7.1f ps  %s" {*}$entry]
+  }
+  puts "  earliest sinks"
+  foreach entry [lrange $ranked 0 4] {
+    puts [format "    %7.1f ps  %s" {*}$entry]
+  }
+  if {$latest > $insertion_limit} {
+    puts [format "FAIL %s insertion delay %.1f ps is over %.0f ps" $corner $latest $insertion_limit]
+    incr failures
+  }
+  if {$skew > $skew_limit} {
+    puts [format "FAIL %s skew %.1f ps is over %.0f ps" $corner $skew $skew_limit]
+    incr failures
+  }
+}
+
+if {$failures} {
+  puts "clock report failed: $failures"
+  exit 1
+}
+puts "clock report passed"
