@@ -52,10 +52,17 @@ set_output_delay {*}$mgmt_outside -max 5000 [get_ports {ctl_ack ctl_rdata[*]}]
 set_output_delay {*}$mgmt_outside -min 0 [get_ports {ctl_ack ctl_rdata[*]}]
 
 # scan ports
-set_input_delay {*}$core_outside -max 3000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Chains 0 to 15 hold core_clk flops and chain 16 the mgmt_clk flops, so each chain's ports take its own clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_outside -max 3000 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 3000 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$mgmt_outside -max 3000 [get_ports {scan_in[16]}]
+set_input_delay {*}$mgmt_outside -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$mgmt_outside -max 3000 [get_ports {scan_out[16]}]
+set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[16]}]
 
 # reset pins
 # The resets carry an arrival only so that the first synchronizer stages count as constrained. The bounds below time them.
