@@ -14,3 +14,4 @@ flow-04,89fa757,place,132.8,0.0,9.9,0,,10726,60242,per-bank station rows; SS set
 route-01a,none,route,,,,,,,,stopped by DRT-0509 after global route and repair; detailed_route no longer takes layer options
 route-01b,none,route,-16.8,-36.5,-25.3,0,1,11131,86608,SS setup and FF hold on extracted parasitics; SS hold -31.8 ps; one M3 spacing marker (VSS and net7000); fill stopped by DPL-0050 and was rerun with fillers of every Vt
 eco-01,none,eco,,,,,,,,repair fixed 4 setup endpoints and added 707 hold buffers; detailed route diverged (2048209 markers at 40% of the first pass) and was stopped; eco.odb kept as a copy of final.odb
+route-02,89fa757,route,-15.9,-15.9,-23.1,0,0,11632,69623,per-bank stations; extracted SS setup and FF hold; ECO left out; SS hold -23.4 ps
