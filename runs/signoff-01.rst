@@ -5,8 +5,9 @@ Two runs of the sign-off command were made on routed layouts, each on a copy of 
 netlist so that later flow runs could not change them under it.
 
 - signoff-01: ``signoff run signoff/sav.toml -D flow=build/snap-01 -D backend=build/snap-01`` on the layout of run
-  route-01b (placement flow-02, before the per-bank stations). All checks were started; the run was still in its
-  power and timing checks when the session had to land, so the checks below are the ones it finished.
+  route-01b (placement flow-02, before the per-bank stations). All checks were started; the run was stopped after
+  an hour, before its clock, constraint, power and IR checks, to free the machine for a CI run, so the checks below
+  are the ones it finished.
 - signoff-02: ``--only timing,crossings,structure,equiv`` and ``--only rtl,size,antenna`` on the layout of run
   route-02 (commit 89fa757, the current RTL), with the scan port constraints of the following commit.
 
