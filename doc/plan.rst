@@ -185,7 +185,7 @@ A lane holds up to 12 descriptors at once, one in each context. Each context ste
 Throughput and context count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the target mix a quarter of the descriptors go to range search. A full list takes up to five probes (3.25 reads a descriptor on average: one flow read, one host read and 1.25 range probes per descriptor at five probes per search), so one request slot a cycle gives a lane one verdict every 3.25 cycles at best. With four-edge returns, one decode stage, one compare and decision stage and one scheduling cycle, each dependent read occupies its context for seven cycles, so a descriptor stays in the lane for about 3.25 x 7 + 4 = 27 cycles including dispatch and the verdict queue. One verdict every four cycles then needs 27 / 4 = 6.8 contexts. With all three spare stations in use the stay grows to about 3.25 x 10 + 4 = 37 cycles and 9.2 contexts; refusals and waits for the slot add more. Twelve contexts cover both, so a lane sustains one verdict every four cycles and two lanes give 500 verdicts per 1,000 cycles. The workload run of the testbench measures 595 with four-cycle returns. With seven-cycle returns the lane model of the reference model gives 301 to 335 verdicts per 1,000 cycles a lane at 12 contexts, against 271 at 10 and 222 to 246 at 8; the RTL has not yet been run with the spare stations in place.
+At the target mix a quarter of the descriptors go to range search. A full list takes up to five probes (3.25 reads a descriptor on average: one flow read, one host read and 1.25 range probes per descriptor at five probes per search), so one request slot a cycle gives a lane one verdict every 3.25 cycles at best. With four-edge returns, one decode stage, one compare and decision stage and one scheduling cycle, each dependent read occupies its context for seven cycles, so a descriptor stays in the lane for about 3.25 x 7 + 4 = 27 cycles including dispatch and the verdict queue. One verdict every four cycles then needs 27 / 4 = 6.8 contexts. With all three spare stations in use the stay grows to about 3.25 x 10 + 4 = 37 cycles and 9.2 contexts; refusals and waits for the slot add more. Twelve contexts cover both, so a lane sustains one verdict every four cycles and two lanes give 500 verdicts per 1,000 cycles. The workload run of the testbench measures 595 with four-cycle returns. With seven-cycle returns the lane model of the reference model gives 301 to 335 verdicts per 1,000 cycles a lane at 12 contexts, against 271 to 298 at 10 and 222 to 246 at 8; the RTL has not yet been run with the spare stations in place.
 
 Clocks and resets
 -----------------
