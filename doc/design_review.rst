@@ -41,7 +41,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - The kit's macro models start at X and OR each write into the old word, so the table clear left every word X and control outputs went unknown.
      - low
      - The project's own simulations use plain-write models of the three macros.
-     - the four-state reset simulation (to come with the first full pass)
+     - the four-state reset simulation in Icarus (``make xcheck``), which passes
    * - R7
      - With plain striping the first probe of every full-list search was word 7 on one bank and the second on another (12.5% load each, the others 3% to 6%).
      - low
@@ -51,12 +51,12 @@ The architecture was reviewed before any design work by reviewers who had no par
      - Read as a flop row in front of the macro, edge 2 added a cycle, 3,440 flops and short hold paths.
      - high as read
      - The macro's own input register is edge 2, and the arbiter drives the pins from the stations. About 1,100 hold buffers are budgeted for the macro inputs.
-     - cell count of the first placed netlist; hold at the fast corner in the first full pass (to come); the per-bank latency script (to come)
+     - cell count of the placed netlist (run flow-04); the per-bank latency check (run latency-01: four cycles, every stage with positive slack); hold at the fast corner is still open (-23.9 ps in signoff-02)
    * - R9
      - The farthest sinks are about 605 um of route from the northwest pin, which puts insertion at 349 to 379 ps with LVT buffers against the 350 ps limit.
      - medium
      - SLVT trunk and cluster buffers, and a 300 ps aim for the first tree.
-     - insertion and skew script at the first tree (to come)
+     - the insertion and skew check (``scripts/clock_report.tcl``); still open: the stock tree gives 511 ps at SS (run route-01b), and the SLVT trunk is not built yet
    * - R10
      - The range row written as {list, word index [3]} read as two bits and addressed four rows.
      - low
@@ -66,12 +66,12 @@ The architecture was reviewed before any design work by reviewers who had no par
      - The column slots were narrower than the macros' LEF widths, the descriptor band was partly blocked, and M5 and M7 were named as crossing layers although they run vertically.
      - low
      - Columns are sized from the LEF, rows have 12 um gaps (25 um beside the flow-map strips), and M6 is the one horizontal layer over the macros.
-     - floorplan check in CI; first global-route congestion map (to come)
+     - floorplan check in CI; global routes of runs flow-02, flow-04 and route-02 without overflow
    * - R12
      - Under a hand-built trunk the tree builder does not balance gated branches (a recorded ASAP7 case: 72 gates, 84 ps of skew against 25 ps with the stock tree).
      - medium
      - Each clock gate sits directly under one trunk tap, and its gated net is listed with the tap nets.
-     - insertion and skew script over gated leaves (to come)
+     - the insertion and skew check over gated leaves; still open: 241 ps of skew with the stock tree (run route-01b)
    * - R13
      - A one-bit operation, the key, the modem index and 18 bits of lease data made 95 bits, so lease bit 95 was never read.
      - low
@@ -81,7 +81,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - Every macro input needs 50 ps of hold, and the 3,228 write-data pins are driven from the broadcast bus, which is short near the learn unit; the budget counted only the address and enable pins.
      - low
      - 1,000 to 3,000 hold buffers are budgeted, and the macro clock pins may be clocked up to 30 ps ahead of the register leaves. Lanes and the group table scale with the number of lanes.
-     - hold at the fast corner and the cell count of the first full pass (to come)
+     - hold at the fast corner, still open (-23.9 ps, run signoff-02, none of it on write-data pins)
    * - S1
      - A lease add for a key already stored had no defined result. Read as a key-and-modem match, an add (K, M2) after (K, M1) filled the second entry and M1 kept passing; a late delete (K, M1) read as a key match removed M2's lease.
      - high
@@ -101,4 +101,4 @@ The architecture was reviewed before any design work by reviewers who had no par
      - The output budget counts clock insertion against the verdict outputs. A register at the spine leaves about 160 um of wire to the east edge, and with 300 to 350 ps of insertion only 30 to 80 ps remain for clock-to-output, the wire and OCV.
      - medium
      - The verdict output registers sit at the east end of their row gap, on that gap's clock branch, with a pipeline register from the spine in front of them.
-     - output timing after the clock tree in the first full pass (to come)
+     - output timing after the stock tree passes in run signoff-02; to be repeated with the planned trunk
