@@ -81,7 +81,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - Every macro input needs 50 ps of hold, and the 3,228 write-data pins are driven from the broadcast bus, which is short near the learn unit; the budget counted only the address and enable pins.
      - low
      - 1,000 to 3,000 hold buffers are budgeted, and the macro clock pins may be clocked up to 30 ps ahead of the register leaves. Lanes and the group table scale with the number of lanes.
-     - hold at the fast corner, still open (-23.9 ps, run signoff-02, none of it on write-data pins)
+     - hold at the fast corner, still open (-23.9 ps in run signoff-02, on scan-in and macro address pins)
    * - S1
      - A lease add for a key already stored had no defined result. Read as a key-and-modem match, an add (K, M2) after (K, M1) filled the second entry and M1 kept passing; a late delete (K, M1) read as a key match removed M2's lease.
      - high
