@@ -38,6 +38,12 @@ corners         pass                                                  pass
 slack           setup -16.8 ps SS, hold -30.4 ps SS                   setup -15.9 ps SS (one endpoint), hold
                                                                       -34.9 ps SS and -23.9 ps FF
 electrical      99 slew pins over, 18 ports without a buffer          103 slew pins over, 85 ports without a buffer
+sdc             not reached                                           pass
+constrained     not reached                                           pass
+exceptions      not reached                                           pass
+clocks          not reached                                           fail: clock-pin slew 149.6 ps at TT (288
+                                                                      pins), one port register 51 ps off the
+                                                                      mean; mean arrival 428 ps, skew 122 ps at SS
 ==============  ====================================================  ============================================
 
 The lines of the command for the current layout::
@@ -63,5 +69,4 @@ gatesim pass, which points at the matching rather than the logic: 378 RTL regist
 netlist (bits that synthesis removed or merged). Keeping register names through synthesis, as the command's help
 recommends, is the next step.
 
-Not judged in either run: clocks, sdc, constrained, exceptions, routing, macros, power, ir, goals and record on the
-current layout.
+Not judged on the current layout: routing, macros, power, ir, goals and record.
