@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 DESIGN_JSON ?= $(CURDIR)/design.json
 BUILD ?= build/flow
+BUILD_BACKEND ?= build/backend
 NUM_CORES ?= 8
 CPUS ?= 0-7
 

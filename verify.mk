@@ -5,7 +5,8 @@ SIGNOFF_CONFIG = signoff/sav.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: bench function model cases early ci xcheck xcheck-bad scan-shift scan-shift-bad latency latency-bad
+.PHONY: bench function model cases early ci xcheck xcheck-bad scan-shift scan-shift-bad latency latency-bad \
+	slvt-share slvt-share-bad signoff
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
@@ -49,8 +50,8 @@ xcheck-bad:
 	grep -q "^XCHECK FAIL" $(XCHECK_DIR)/bad/run.log
 
 # shift through every scan chain of the stitched netlist
-SCAN_DB ?= build/backend/final.odb
-SCAN_CHAINS ?= build/backend/scan_chains.txt
+SCAN_DB ?= $(BUILD_BACKEND)/eco.odb
+SCAN_CHAINS ?= $(BUILD_BACKEND)/scan_chains.txt
 SCAN_DIR = build/scan_shift
 
 $(SCAN_DIR)/netlist.v: $(SCAN_DB)
@@ -66,7 +67,7 @@ scan-shift-bad: $(SCAN_DIR)/netlist.v
 	! $(PYTHON) scripts/scan_shift.py $(SCAN_DIR)/netlist.v $(SCAN_DIR)/bad_chains.txt $(SCAN_DIR)/bad
 
 # read latency of every bank: four register edges from issue to return, each stage with its slack
-LATENCY_DB ?= build/backend/final.odb
+LATENCY_DB ?= $(BUILD_BACKEND)/eco.odb
 LATENCY_DIR = build/latency
 
 latency:
@@ -90,3 +91,44 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) early
 	@echo "ci: 6 passed, 0 failed"
+
+# share of SLVT cells on the final database
+SLVT_DB ?= $(BUILD_BACKEND)/eco.odb
+
+slvt-share:
+	DB=$(SLVT_DB) openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+
+# the same count against a limit of 5% must fail
+slvt-share-bad:
+	! DB=$(SLVT_DB) SLVT_LIMIT_PCT=5 openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+
+# whole sign-off
+# The flow is built from whatever the build folder lacks, then the command and the project's own checks run side by
+# side. A failure is open when signoff/pending lists it, and the target fails only on one that is not listed.
+OWN_CHECKS = scan-shift xcheck clock-report latency slvt-share check-floorplan
+SIGNOFF_FLAGS ?=
+
+signoff: $(BUILD_BACKEND)/final.gds
+	@rm -rf $(SIGNOFF_OUT)/own $(SIGNOFF_OUT)/own.txt
+	@mkdir -p $(SIGNOFF_OUT)/own
+	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sav $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/sav.log 2>&1 & \
+	command_pid=$$!; \
+	for check in $(OWN_CHECKS) views; do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/own/$$check.log 2>&1; then result=pass; else result=fail; fi; \
+	  echo "$$check $$result" | tee -a $(SIGNOFF_OUT)/own.txt; \
+	done; \
+	wait $$command_pid; \
+	verdict=$$(grep "^SIGNOFF " $(SIGNOFF_OUT)/sav.log | tail -1); \
+	echo "$${verdict:-SIGNOFF ERROR: no verdict in $(SIGNOFF_OUT)/sav.log}"; \
+	unlisted=0; \
+	for check in $$(awk '$$2 == "fail" {print $$1}' $(SIGNOFF_OUT)/own.txt); do \
+	  if grep -q "^$$check " signoff/pending; then echo "$$check open"; else echo "$$check failed, not listed"; unlisted=1; fi; \
+	done; \
+	case "$$verdict" in \
+	  "SIGNOFF PASS"*) if grep -q " fail$$" $(SIGNOFF_OUT)/own.txt; then state=open; else state=pass; fi ;; \
+	  "SIGNOFF OPEN"*) state=open ;; \
+	  *) state=fail ;; \
+	esac; \
+	if [ $$unlisted = 1 ]; then state=fail; fi; \
+	echo "make signoff: $$state"; \
+	[ $$state != fail ]

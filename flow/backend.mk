@@ -3,7 +3,7 @@ KLAYOUT ?= klayout
 
 export BUILD_BACKEND
 
-.PHONY: scan cts route eco final clock-report
+.PHONY: scan cts route eco final clock-report views
 
 scan: $(BUILD_BACKEND)/scan.odb
 cts: $(BUILD_BACKEND)/cts.odb
@@ -55,3 +55,18 @@ $(BUILD_BACKEND)/final.gds: $(BUILD_BACKEND)/final.hash $(BUILD_BACKEND)/eco.odb
 # clock check on the routed database
 clock-report: $(BUILD_BACKEND)/eco.odb
 	CLOCK_DB=$(BUILD_BACKEND)/eco.odb $(OPENROAD) -log $(BUILD_BACKEND)/clock_report.log scripts/clock_report.tcl
+
+# hand-off views: GDS, abstract, timing views, netlist, parasitics and constraints
+VIEWS = $(BUILD_BACKEND)/views
+
+views: $(VIEWS)/sav.lef
+
+$(VIEWS)/sav.lef: $(BUILD_BACKEND)/final.gds flow/views.tcl constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	CORNER=fast $(OPENROAD) -log $(VIEWS)/fast.log flow/views.tcl
+	CORNER=slow $(OPENROAD) -log $(VIEWS)/slow.log flow/views.tcl
+	cp $(BUILD_BACKEND)/final.gds $(BUILD_BACKEND)/final.v $(VIEWS)/
+	cp $(BUILD_BACKEND)/final_slow.spef $(VIEWS)/sav_slow.spef
+	cp $(BUILD_BACKEND)/final_fast.spef $(VIEWS)/sav_fast.spef
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)

@@ -76,6 +76,11 @@ if {[info exists ::env(PLACE_UNTIL)] && $::env(PLACE_UNTIL) eq "global"} {
 # The incremental mode skips a design whose cells are all placed, so this pass restarts from the first pass's places instead.
 global_placement -skip_initial_place -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# port buffers
+# Every switching port gets a buffer at its pin, so that the long wires to the port registers at the spine are driven
+# and loaded by cells that repair can size. The clock ports are left to the tree.
+buffer_ports -inputs -outputs
+
 # repair at both corners
 estimate_parasitics -placement
 repair_design
