@@ -295,7 +295,34 @@ The outline is a rectangle 1.25 wide for 1 high, sized for 46% utilization (stan
 
 The east half mirrors the west with fm2, fm3, hb4 to hb7 and rb4 to rb7 in the places of fm1, fm0, hb0 to hb3 and rb0 to rb3. Each column has a 12 um pin channel on its spine side for its bank logic, and macros keep at least 6 um from the die edge. The macros block M1 to M4. M6 is the one horizontal layer that crosses them, and carries the return and write buses to the outer columns. The gaps between rows carry the descriptor wires from the west edge and the verdict wires to the east edge.
 
-The floorplan script derives every coordinate from the macro sizes in their LEF and the measured cell area, so that the order of columns and rows above is the design and the numbers follow the outline. It finds each macro by its master and its instance path (``g_flow[i].u_bank.g_sram.u_sram.u_macro`` for fm\ *i*, and ``g_host`` and ``g_range`` alike). With the per-bank stations (57,254 cells) the die is 391.2 x 312.9 um at 46.0% utilization (run flow-04); it is fixed at RTL freeze.
+The floorplan script derives every coordinate from the macro sizes in their LEF and the outline, so that the order of columns and rows above is the design and the numbers follow the outline. It finds each macro by its master and its instance path (``g_flow[i].u_bank.g_sram.u_sram.u_macro`` for fm\ *i*, and ``g_host`` and ``g_range`` alike). The outline was sized from the measured cell area until RTL freeze and is fixed since (section Outline at RTL freeze).
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the sources of commit 89fa757. The frozen netlist (57,254 cells, 8,484.3 um2 of standard cells, run flow-04) and the macros (47,127.8 um2) fill 46.00% of the core at 1.25 wide for 1 high, which gives the outline below. The floorplan script now sets it as given instead of deriving it. After freeze an RTL change needs a reason from a report, a review or a failing test, and is listed with it in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 391.176 x 312.930 um, 122,410.7 um2
+   * - core
+     - 1.080 um inside the die, 389.016 x 310.770 um, 120,894.5 um2
+   * - ``desc_`` pins
+     - west edge, y 109.93 to 121.93 um, M4
+   * - ``verdict_`` pins
+     - east edge, y 109.93 to 121.93 um, M4
+   * - ``lease_`` pins
+     - south edge, x 161.16 to 195.59 um, M5
+   * - ``ctl_``, ``mgmt_clk``, ``mgmt_rst_n`` pins
+     - south edge, x 195.59 to 230.02 um, M5
+   * - ``core_clk``, ``core_rst_n`` pins
+     - north edge, x 0 to 20 um, M5
+   * - ``scan_`` pins
+     - north edge, x 161.16 to 230.02 um, M5
 
 Pins
 ~~~~

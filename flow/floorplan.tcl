@@ -30,19 +30,15 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# Standard cells and macros fill 46% of the core. The die is 1.25 wide for 1 high, and the core sits 1.08 um (four rows) inside it so that the edge rails keep their vias.
-set utilization 0.46
-set aspect 1.25
+# The outline is fixed since RTL freeze, where the frozen netlist's standard cells and macros filled 46% of the core at
+# 1.25 wide for 1 high. The core sits 1.08 um (four rows) inside the die so that the edge rails keep their vias.
+set width 391.176
+set height 312.930
 set margin 1.08
 foreach lib [[ord::get_db] getLibs] {
   if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {(2.0 * ($aspect + 1) * $margin + sqrt(4.0 * ($aspect - 1) ** 2 * $margin ** 2 + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set height [expr {round(($height - 2 * $margin) / $row_height) * $row_height + 2 * $margin}]
-set width [expr {round(($aspect * $height - 2 * $margin) / $site_width) * $site_width + 2 * $margin}]
 initialize_floorplan -site [$site getName] -die_area "0 0 $width $height" \
   -core_area "$margin $margin [expr {$width - $margin}] [expr {$height - $margin}]"
 source $platform/openRoad/make_tracks.tcl
