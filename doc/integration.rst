@@ -12,7 +12,7 @@ Outline and pins
    * - item
      - value
    * - die
-     - 391.2 x 312.9 um (1.25:1), from 46% utilization (run flow-04); fixed at RTL freeze
+     - 391.176 x 312.930 um (1.25:1), fixed at RTL freeze from 46% utilization (specification, section Outline at RTL freeze)
    * - ``desc_`` pins
      - west edge, middle band
    * - ``verdict_`` pins
@@ -62,7 +62,29 @@ Power
 
 The IR-drop limit is 3% on each rail at the block level, counting 3.0 mW for each 256x256 macro, 1.8 mW for each 256x128 and 2.0 mW for each 2048x39. A chip-level grid that adds its own drop must share the limit with the block.
 
-Status of the hand-off views
-----------------------------
+Hand-off views
+--------------
 
-The views (GDS, LEF, Liberty, flat netlist, SPEF at SS and FF, SDC of both modes) are to be built by the Makefile from the routed database; the target is not written yet. Until the block is signed off, the README lists what is open; figures that rest on the fakeram macros' typical-only Liberty are estimates.
+``make views`` builds them from the routed database into ``build/backend/views``, and ``make signoff`` builds them after its checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``final.gds``
+     - layout, cells as instances, streamed with the platform's layer map
+   * - ``sav.lef``
+     - abstract: outline, pins and blockages
+   * - ``sav_slow.lib``, ``sav_fast.lib``
+     - timing views at SS and FF, each written in a session with only that corner loaded
+   * - ``final.v``
+     - flat netlist, without taps and fillers
+   * - ``sav_slow.spef``, ``sav_fast.spef``
+     - extracted parasitics (the kit has one set of extraction rules, so the two hold the same values)
+   * - ``sav_func.sdc``
+     - the functional constraints as the timer resolved them after the tree
+   * - ``func.sdc``, ``shift.sdc``
+     - the project's constraints of both modes
+
+The timing views count the driving cell that the constraints set on each input, the clock ports included, into their arcs, so a top level that times the block through them sees hold better than flat timing by about that cell's delay on the clock port. This was not measured on this block. Until the block is signed off, the README lists what is open. Figures that rest on the fakeram macros' typical-only Liberty are estimates.
