@@ -35,7 +35,7 @@ place: $(BUILD)/placed.odb
 
 # content stamps
 # Each stage reruns only when the content of its inputs changes, since a fresh checkout gives every file a new date.
-INPUTS_synth = flow/config.mk $(RTL_FILES)
+INPUTS_synth = flow/config.mk flow/synth_registers.tcl $(RTL_FILES)
 INPUTS_floorplan = $(BUILD)/synth.hash flow/floorplan.tcl
 INPUTS_tapcell = $(BUILD)/floorplan.hash flow/tapcell.tcl
 INPUTS_pdn = $(BUILD)/tapcell.hash flow/pdn.tcl

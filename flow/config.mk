@@ -25,7 +25,12 @@ export ADDITIONAL_LIBS = $(foreach master,$(SRAM_MASTERS),$(FLOW_HOME)/platforms
 # mapping at the slow corner
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
-export SYNTH_ARGS = -noabc
+
+# registers as written
+# State machines keep their RTL encoding, since a recoded state register (the bank pointers went one-hot)
+# has no partner in the comparison with the RTL.
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_registers.tcl
 
 # the stock adder map (FAx1, HAxp5) is slower than the adders that abc builds
 export ADDER_MAP_FILE :=

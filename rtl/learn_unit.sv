@@ -106,8 +106,25 @@ module learn_unit
     end
   end
 
-  assign clear_active = clear_q;
-  assign clear_row = clear_count_q;
+  // clear to the banks
+  // The clear is registered once more on its way to the banks, so each zero write trails clear_q by one cycle.
+  logic                clear_bank_q;
+  logic [ROW_BITS-1:0] clear_row_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_bank_q <= 1'b0;
+    end else begin
+      clear_bank_q <= clear_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_row_q <= clear_count_q;
+  end
+
+  assign clear_active = clear_bank_q;
+  assign clear_row = clear_row_q;
   assign ready = ready_q;
 
   // intake

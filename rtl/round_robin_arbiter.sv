@@ -12,13 +12,14 @@ module round_robin_arbiter #(
     assign grant = request;
   end else begin : g_rotate
     // requests above the last winner first, then from the bottom
-    logic [WIDTH-1:0]   above;
+    // No request lies below bit 0, so the mask has no flop for it.
+    logic [WIDTH-1:1]   above;
     logic [2*WIDTH-1:0] doubled;
     logic [2*WIDTH-1:0] lower;
     logic [2*WIDTH-1:0] first;
     logic [WIDTH-1:0]   grant_lower;
 
-    assign doubled = {request, request & above};
+    assign doubled = {request, request & {above, 1'b0}};
 
     // prefix or in log depth
     always_comb begin
@@ -42,7 +43,7 @@ module round_robin_arbiter #(
       if (rst) begin
         above <= '0;
       end else if (advance && grant != '0) begin
-        above <= grant_lower;
+        above <= grant_lower[WIDTH-1:1];
       end
     end
   end

@@ -373,7 +373,8 @@ module sav_lane
   logic [3:0]              s1_hi;
   logic [3:0]              s1_below_hi;
   logic [3:0]              s1_below_mid;
-  logic [3:0]              s1_above_lo;
+  // Bit 0 of pre_mid + 1 equals bit 0 of pre_mid - 1, which s1_below_hi holds.
+  logic [3:1]              s1_above_lo;
   logic [3:0]              s1_above_mid;
   logic                    s1_list_select;
 
@@ -413,7 +414,7 @@ module sav_lane
     s1_hi <= pre_hi;
     s1_below_hi <= pre_mid - 4'd1;
     s1_below_mid <= below_mid;
-    s1_above_lo <= pre_mid + 4'd1;
+    s1_above_lo <= pre_mid[3:1] + 3'(pre_mid[0]);
     s1_above_mid <= above_mid;
     s1_list_select <= pre_list_select;
   end
@@ -490,7 +491,7 @@ module sav_lane
       wb_mid = s1_below_mid;
       wb_list_select = s1_list_select;
     end else begin
-      wb_lo = s1_above_lo;
+      wb_lo = {s1_above_lo, s1_below_hi[0]};
       wb_hi = s1_hi;
       wb_mid = s1_above_mid;
       wb_list_select = s1_list_select;

@@ -59,19 +59,9 @@ module xbar_bank
     end
   end
 
-  // the clear crosses the block and is registered like a request, so each
-  // zero write trails clear_active by one cycle
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      clear_valid <= 1'b0;
-    end else begin
-      clear_valid <= clear_active;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    clear_addr <= clear_row[ADDR_BITS-1:0];
-  end
+  // the clear arrives registered from the learn unit
+  assign clear_valid = clear_active;
+  assign clear_addr = clear_row[ADDR_BITS-1:0];
 
   // slot count and round-robin pointer
   logic [SLOT_BITS-1:0] slot;
