@@ -300,7 +300,16 @@ The floorplan script derives every coordinate from the macro sizes in their LEF 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at the sources of commit 89fa757. The frozen netlist (57,254 cells, 8,484.3 um2 of standard cells, run flow-04) and the macros (47,127.8 um2) fill 46.00% of the core at 1.25 wide for 1 high, which gives the outline below. The floorplan script now sets it as given instead of deriving it. After freeze an RTL change needs a reason from a report, a review or a failing test, and is listed with it in the run records.
+The RTL was frozen at the sources of commit 89fa757. That netlist (57,254 cells, 8,484.3 um2 of standard cells, run flow-04) and the macros (47,127.8 um2) fill 46.00% of the core at 1.25 wide for 1 high, which gives the outline below. The floorplan script sets it as given instead of deriving it. After freeze an RTL change needs a reason from a report, a review or a failing test.
+
+.. list-table:: RTL changes after freeze
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The constant bit 0 of the round-robin mask and the copy of ``s1_below_hi[0]`` in ``s1_above_lo`` are removed. The table clear is registered once in the learn unit instead of in each bank.
+     - The sign-off comparison with the RTL on the layout of run route-02 found 378 RTL registers with no partner, because synthesis had removed or merged these flops.
+
 
 .. list-table::
    :header-rows: 1
