@@ -50,7 +50,7 @@ if {$overflow > 0} {
 }
 
 # timing at global route
-# The scan enable is held low for the functional reports, and freed only where repair needs the shift paths.
+# The reports are in the functional mode, with the scan enable held low.
 proc report_slack {label} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
@@ -66,25 +66,34 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
 # repair on the global routes
-# Only where the global routes show a miss. The tree's non-default rules come off its nets first, since repair on a
-# routed clock net with a rule has stopped the global router (GRT-0183).
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Repair runs wherever slack is under the margins that sign-off's extraction needs, which has read hold up to 11.5 ps
+# worse than the flow (run eco-02). Slew and setup are repaired in the functional mode, so that the scan enable's
+# tree gains no buffers, and hold in the shift mode and then the functional mode, as sign-off checks both. The tree's
+# non-default rules come off its nets first, since repair on a routed clock net with a rule has stopped the global
+# router (GRT-0183).
+set setup_margin 10
+set hold_margin 15
+proc hold_slack {} {
+  set slack [sta::worst_slack_cmd min]
+  set_case_analysis 1 [get_ports scan_en]
+  set slack [expr {min($slack, [sta::worst_slack_cmd min])}]
+  set_case_analysis 0 [get_ports scan_en]
+  return [expr {1e12 * $slack}]
+}
+if {1e12 * [sta::worst_slack_cmd max] < $setup_margin || [hold_slack] < $hold_margin ||
+    [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
   foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock core_clk 300 [get_ports scan_en]
-  set_max_delay 10000 -from [get_ports scan_en]
-  set_min_delay 0 -from [get_ports scan_en]
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin 0 -repair_tns 100
-  repair_timing -hold -hold_margin 5
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $backend/route_congestion_repair.rpt
-  set_case_analysis 0 [get_ports scan_en]
   estimate_parasitics -global_routing
   report_slack "after repair"
   write_db $backend/global_route.odb
