@@ -15,3 +15,5 @@ route-01a,none,route,,,,,,,,stopped by DRT-0509 after global route and repair; d
 route-01b,none,route,-16.8,-36.5,-25.3,0,1,11131,86608,SS setup and FF hold on extracted parasitics; SS hold -31.8 ps; one M3 spacing marker (VSS and net7000); fill stopped by DPL-0050 and was rerun with fillers of every Vt
 eco-01,none,eco,,,,,,,,repair fixed 4 setup endpoints and added 707 hold buffers; detailed route diverged (2048209 markers at 40% of the first pass) and was stopped; eco.odb kept as a copy of final.odb
 route-02,89fa757,route,-15.9,-15.9,-23.1,0,0,11632,69623,per-bank stations; extracted SS setup and FF hold; ECO left out; SS hold -23.4 ps
+eco-02,none,eco,,,,,,,,repair on route-02 (1015 cells added or resized; slew and setup with scan_en low; hold in both modes); detailed route on the existing wires reached 898004 markers at 20% of the first pass and was stopped
+cts-02,9c6f4bc,cts,25.1,0.0,7.3,,,,,trunk from the northwest pin on the flow-04 placement; 686 cloned clock gates; insertion 437.4 ps and skew 74.9 ps at SS on the placement estimate; skew 89.6 ps on global route; 2458 hold buffers
