@@ -102,3 +102,43 @@ The architecture was reviewed before any design work by reviewers who had no par
      - medium
      - The verdict output registers sit at the east end of their row gap, on that gap's clock branch, with a pipeline register from the spine in front of them.
      - output timing after the stock tree passes in run signoff-02; to be repeated with the planned trunk
+
+Review of the clock tree change
+-------------------------------
+
+The clock tree as built (cloned clock gates, taps balanced to the latest, macro pins hung afterwards) changes the plan's clock section, so it was reviewed in the same way, from the requirements and the changed plan only. Figures in the failing cases are the reviewers' estimates from the kit's tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - About 500 um of trunk and repeaters reach the tap of rb7. At 33 to 41 ps a 90 um SLVT stage, that is 185 to 228 ps to the tap, and the clone adds 28 to 33 ps, which leaves 89 to 137 ps under the tap against the 350 ps limit.
+     - high
+     - None yet. The limit is missed (437 ps at SS in run cts-02). A per-tap latency budget, smaller far taps and the trunk on M6 and M7 are the next work.
+     - own check ``clock-report`` in ``make signoff``; listed in signoff/pending
+   * - C2
+     - A gated register's clock arrives one ICGx5 delay (27 to 33 ps at SS) after an ungated register on the same leaf net. If taps were matched at the tap net, register arrivals could differ by far more than 80 ps.
+     - high
+     - None needed in the method: taps and gates are balanced on the latest arrival at their registers' clock pins, gated and ungated alike, and skew is measured over every sink.
+     - run cts-02 (74.9 ps at SS on the placement estimate); own check ``clock-report``
+   * - C3
+     - The macro clock pins are hung after balancing with a BUFx12f and a BUFx4 (61 to 68 ps at SS), so a macro pin can lead or trail the registers by more than the skew limit, and the lead eats into the station-to-macro setup.
+     - high
+     - None yet beyond the choice of tap by estimated arrival. The macro pins are among the sinks that the skew figure counts, and the station-to-macro slack of each bank is reported by the latency check.
+     - own checks ``clock-report`` and ``latency``
+   * - C4
+     - A shift from an ungated flop into a gated one on the same leaf captures 17 to 20 ps late at FF, and the hop fails hold by up to 5 ps.
+     - low
+     - Hold is repaired in the shift mode as well as the functional mode in the tree, routing and ECO stages.
+     - sign-off slack in mode ``shift`` at FF; own check ``scan-shift``
+   * - C5
+     - Sixteen taps of 400 registers hold 6,400 registers, while the block has about 12,700 flip-flops.
+     - low
+     - The specification now counts tap sinks: ungated registers and clock gates, about 400 of them a tap.
+     - run cts-02 (tap listing in the stage log)

@@ -359,7 +359,7 @@ Clock tree
 
 ``core_clk`` enters at the northwest corner. The trunk runs east in the channel above the top row to the spine, then down the spine, in SLVT BUFx16f stages at most 90 um apart, on nets with double width and spacing. The farthest sinks, the bank logic of rb7, are about 605 um of route from the pin, so the trunk and cluster buffers are SLVT and the first tree aims at 300 ps of insertion delay, inside the 350 ps limit, with at most 80 ps of skew.
 
-The sinks are split into 16 taps of about 400 registers each. A tap is fed from the trunk stage that reaches it first, with a repeater at most every 110 um, and the tree builder makes the tree below each tap. Taps that arrive early get delay buffers until they are within 10 ps of the latest. The macros' clock pins hang on the register tree: each gets a BUFx4 beside its pin, fed by a BUFx12f from the tap net whose arrival best matches the mean.
+The ungated registers and the clock gates are split into 16 taps of about 400 sinks each. A tap is fed from the trunk stage that reaches it first, with a repeater at most every 110 um, and the tree builder makes the tree below each tap. Taps that arrive early get delay buffers until they are within 10 ps of the latest. The macros' clock pins hang on the register tree: each gets a BUFx4 beside its pin, fed by a BUFx12f from the tap net whose arrival best matches the mean.
 
 A clock gate placed under one trunk tap, as first planned, clocks its own pin 90 to 220 ps ahead of its registers, which the skew limit cannot absorb. Each of the 58 gates is therefore an SLVT ICGx5, cloned once for about every 10 of its registers, and the clones are leaves of the register tree beside their groups. All clones of a gate share its enable and test enable.
 
