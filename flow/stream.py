@@ -29,6 +29,20 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell("sav")
 
+# joined wires
+# The reader joins a wire into one path when its first or last segment is shorter than the extension, and the
+# inner points then lose their half-width extension. Each segment of such a path is added back as the DEF gives it.
+for layer in layout.layer_indexes():
+    shapes = top.shapes(layer)
+    joined = [(shape.path, shape.prop_id) for shape in shapes.each(pya.Shapes.SPaths) if shape.path.num_points() > 2]
+    for path, prop_id in joined:
+        points = list(path.each_point())
+        half = path.width // 2
+        for index in range(len(points) - 1):
+            begin = path.bgn_ext if index == 0 else half
+            end = path.end_ext if index == len(points) - 2 else half
+            shapes.insert(pya.Path(points[index:index + 2], path.width, begin, end), prop_id)
+
 # The cells keep only their names from the LEF, and take their layout from the kit's GDS.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
