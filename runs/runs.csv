@@ -17,3 +17,4 @@ eco-01,none,eco,,,,,,,,repair fixed 4 setup endpoints and added 707 hold buffers
 route-02,89fa757,route,-15.9,-15.9,-23.1,0,0,11632,69623,per-bank stations; extracted SS setup and FF hold; ECO left out; SS hold -23.4 ps
 eco-02,none,eco,,,,,,,,repair on route-02 (1015 cells added or resized; slew and setup with scan_en low; hold in both modes); detailed route on the existing wires reached 898004 markers at 20% of the first pass and was stopped
 cts-02,9c6f4bc,cts,25.1,0.0,7.3,,,,,trunk from the northwest pin on the flow-04 placement; 686 cloned clock gates; insertion 437.4 ps and skew 74.9 ps at SS on the placement estimate; skew 89.6 ps on global route; 2458 hold buffers
+signoff-03,aac7f4f,signoff,-23.3,-46.4,-20.4,0,44307,11338,73893,first make signoff from a clean checkout; stock tree; ECO repaired 4273 cells then rerouted every net (flow: SS setup -31.4 ps; FF hold -20.4 ps); SIGNOFF FAIL: routing (44307 checker markers); drc (55070 markers in rules stock blocks keep); lvs (18 M2 strips lost in streaming); a stale electrical row; open rtl; slack; clocks; own clock-report 520.0/238.6 ps
