@@ -76,6 +76,18 @@ Two lines of the command::
 The LVS miss was in the streaming, not the layout: where a wire's first or last segment is shorter than its
 extension, KLayout's DEF reader joins the wire into one path whose inner points lose their extension. The stream
 script now adds back each segment of such a path (commit 63eeb5a), which covers all 18 places on this layout and
-changes nothing else. The DRC markers lie between x 180 and 220 um, in the spine. The routing check finds the same
-corner-spacing classes and many minimum-area markers that the router's own final count (0) did not show; their
-cause is not found yet. The run wrote runs/signoff.csv (``--record``).
+changes nothing else.
+
+The routing check finds minimum-area and corner-spacing markers that the router's own final count (0) did not show,
+and the DRC deck finds V1 enclosure and corner-spacing markers in the spine. The routing stage's database holds
+138,551 minimum-area patches, and the ECO stage's none: ``extract_parasitics`` strips the patches from the wires it
+reads, and the ECO stage wrote its database after its last extraction. A count on the routed database before and
+after the call::
+
+   final.odb: rects 138551
+   after check_antennas: rects 138551
+   after fill: rects 138551
+   after extract: rects 0
+
+The stage now writes its database before extracting (commit eb6ddd9). The run wrote runs/signoff.csv
+(``--record``).
