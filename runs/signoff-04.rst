@@ -77,7 +77,7 @@ clocks                         pass (clock-pin slew at TT, port registers near t
 electrical                     open: 18 pins over the 320 ps slew limit at SS (worst 334.1 ps), 4 at FF, all scan
                                enable pins of cloned clock gates
 drc                            fail: V1.M2.EN.2 49,032, M3.S.6 3,636, M2.S.6 697, V1.S.3 73, M4.S.2 4, M2.S.2 3
-routing                        fail: 43,080 markers from the checker run afresh (Min_Area 34,253, Corner_Spacing
+routing                        fail: 43,080 markers from the checker run afresh (Min_Area 34,257, Corner_Spacing
                                8,799, 23 end-of-line, 4 spacing)
 =============================  =====================================================================
 
