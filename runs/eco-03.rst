@@ -20,10 +20,12 @@ figure                                 eco-02 (patches stripped)    this run
 =====================================  ===========================  ===========================
 markers at 20% of the first pass       898,004                      606
 markers after the first pass           not reached                  3,895
-markers during the second pass         not reached                  ECO3_LAST
+markers after the second pass          not reached                  1,201
 =====================================  ===========================  ===========================
 
-The route converges where it had diverged, so the incremental ECO can keep the wires of every untouched net, and
-with them the slack that a full reroute moved by up to 40 ps. The run was stopped at the end of the session, before
-the route had ended, so its timing and the sign-off checks on it were not measured. Next: the ECO stage takes its
+During the third pass a second untouched net lost its pin access (``u_learn_unit.op_word_q[46]$_DFF_P_/D``), and
+the route started again from its first pass, which counted 3,509 markers at 80% when the run was stopped at the end
+of the session. The route falls where it had diverged, so the incremental ECO can keep the wires of every untouched
+net, and with them the slack that a full reroute moved by up to 40 ps, but each pin-access stop costs a restart.
+The route had not ended, so its timing and the sign-off checks on it were not measured. Next: the ECO stage takes its
 parasitics from a separate extraction and reroutes only the touched nets, with the pin-access retry.
