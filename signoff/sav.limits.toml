@@ -66,3 +66,7 @@ load_ff = 4
 [[goal]]
 figure = "bench_verdicts_per_kcycle"
 min = 500
+
+[[goal]]
+figure = "die_area_um2"
+max = 122411
