@@ -53,29 +53,28 @@ if {$routed} {
 }
 
 # sinks
-# Every flop, clock gate and SRAM clock pin is a sink. The ones that core_clk reaches are kept.
+# The sequential sinks are the flops' and SRAMs' clock pins. A clock gate's clock pin is a pin of the tree, and the
+# gate's enable is judged by the clock-gating checks of the timing run, so gates are reported apart from the skew.
 set sinks {}
+set gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]} {
+  if {[string match SDF* $master] || [string match DFF* $master]} {
     lappend sinks "[$inst getName]/CLK"
+  } elseif {[string match ICG* $master]} {
+    lappend gates $inst
   } elseif {[[$inst getMaster] isBlock]} {
     lappend sinks "[$inst getName]/clk"
   }
 }
 
-# The late latency of the rising edge at each sink, by corner, from the timer's own paths.
-sta::worst_slack_cmd max
-set arrivals {}
-set unclocked 0
-foreach name $sinks {
+# The late latency of the rising edge at a pin, by corner, from the timer's own paths.
+proc latest_arrivals {name} {
+  set found {}
   set pin [sta::find_pin $name]
   if {$pin eq "NULL" || $pin eq ""} {
-    puts "FAIL sink $name is not in the timing graph"
-    incr unclocked
-    continue
+    return $found
   }
-  set found {}
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
@@ -87,11 +86,78 @@ foreach name $sinks {
     }
   }
   $paths finish
+  return $found
+}
+
+sta::worst_slack_cmd max
+set arrivals {}
+set sink_arrivals {}
+set unclocked 0
+set other_clock 0
+foreach name $sinks {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    puts "FAIL sink $name is not in the timing graph"
+    incr unclocked
+    continue
+  }
+  set found [latest_arrivals $name]
+  if {[dict size $found] == 0} {
+    incr other_clock
+    continue
+  }
+  dict set sink_arrivals $name $found
   dict for {corner time} $found {
     dict lappend arrivals $corner [list $time $name]
   }
 }
 
+# registers of each clock gate, through any buffers on its output
+proc gate_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] || [string match DFF* $master]} {
+        lappend registers "[$inst getName]/CLK"
+      } elseif {[[$inst getMaster] isBlock]} {
+        lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# lead of each gate's clock pin over its registers, latest register minus gate
+set leads {}
+foreach gate $gates {
+  set gate_times [latest_arrivals "[$gate getName]/CLK"]
+  foreach register [gate_registers $gate] {
+    if {![dict exists $sink_arrivals $register]} continue
+    dict for {corner time} [dict get $sink_arrivals $register] {
+      if {![dict exists $gate_times $corner]} continue
+      set lead [expr {$time - [dict get $gate_times $corner]}]
+      set key [list $corner [$gate getName]]
+      if {![dict exists $leads $key] || $lead > [lindex [dict get $leads $key] 0]} {
+        dict set leads $key [list $lead $register]
+      }
+    }
+  }
+}
+
+puts "sinks without a core_clk arrival (mgmt_clk domain): $other_clock"
 set failures $unclocked
 foreach corner {slow fast} {
   if {![dict exists $arrivals $corner]} {
@@ -112,6 +178,20 @@ foreach corner {slow fast} {
   puts "  earliest sinks"
   foreach entry [lrange $ranked 0 4] {
     puts [format "    %7.1f ps  %s" {*}$entry]
+  }
+  set gate_leads {}
+  dict for {key entry} $leads {
+    if {[lindex $key 0] eq $corner} {
+      lappend gate_leads [list [lindex $entry 0] [lindex $key 1]]
+    }
+  }
+  if {[llength $gate_leads]} {
+    set gate_leads [lsort -real -index 0 $gate_leads]
+    puts [format "  clock gates %d, lead over their registers %.1f to %.1f ps" [llength $gate_leads] \
+      [lindex $gate_leads 0 0] [lindex $gate_leads end 0]]
+    foreach entry [lrange [lreverse $gate_leads] 0 4] {
+      puts [format "    %7.1f ps  %s" {*}$entry]
+    }
   }
   if {$latest > $insertion_limit} {
     puts [format "FAIL %s insertion delay %.1f ps is over %.0f ps" $corner $latest $insertion_limit]
