@@ -3,7 +3,7 @@ KLAYOUT ?= klayout
 
 export BUILD_BACKEND
 
-.PHONY: scan cts route eco final clock-report views
+.PHONY: scan cts route eco final clock-report clock-report-bad views
 
 scan: $(BUILD_BACKEND)/scan.odb
 cts: $(BUILD_BACKEND)/cts.odb
@@ -15,7 +15,7 @@ final: $(BUILD_BACKEND)/final.gds
 BACKEND_INPUTS_scan = $(BUILD)/place.hash flow/scan.tcl
 BACKEND_INPUTS_cts = $(BUILD_BACKEND)/scan.hash flow/cts.tcl constraints/func.sdc
 BACKEND_INPUTS_route = $(BUILD_BACKEND)/cts.hash flow/route.tcl constraints/func.sdc
-BACKEND_INPUTS_eco = $(BUILD_BACKEND)/route.hash flow/eco.tcl constraints/func.sdc
+BACKEND_INPUTS_eco = $(BUILD_BACKEND)/route.hash flow/extract.tcl flow/eco.tcl constraints/func.sdc
 BACKEND_INPUTS_final = $(BUILD_BACKEND)/eco.hash flow/finish.tcl flow/stream.py constraints/func.sdc
 
 $(BUILD_BACKEND)/%.hash: FORCE
@@ -44,6 +44,8 @@ $(BUILD_BACKEND)/final.odb: $(BUILD_BACKEND)/route.hash $(BUILD_BACKEND)/cts.odb
 
 # The ECO keeps the routed database as it is when nothing needs repair.
 $(BUILD_BACKEND)/eco.odb: $(BUILD_BACKEND)/eco.hash $(BUILD_BACKEND)/final.odb
+	EXTRACT_DB=$(BUILD_BACKEND)/final.odb EXTRACT_SPEF=$(BUILD_BACKEND)/final.spef \
+		$(OPENROAD) -log $(BUILD_BACKEND)/extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD_BACKEND)/eco.log flow/eco.tcl
 
 # netlist, parasitics and stream
@@ -55,6 +57,11 @@ $(BUILD_BACKEND)/final.gds: $(BUILD_BACKEND)/final.hash $(BUILD_BACKEND)/eco.odb
 # clock check on the routed database
 clock-report: $(BUILD_BACKEND)/eco.odb
 	CLOCK_DB=$(BUILD_BACKEND)/eco.odb $(OPENROAD) -log $(BUILD_BACKEND)/clock_report.log scripts/clock_report.tcl
+
+# the same check with a skew limit of 10 ps must fail
+clock-report-bad: $(BUILD_BACKEND)/eco.odb
+	! CLOCK_DB=$(BUILD_BACKEND)/eco.odb SKEW_LIMIT_PS=10 $(OPENROAD) -log $(BUILD_BACKEND)/clock_report_bad.log \
+		scripts/clock_report.tcl
 
 # hand-off views: GDS, abstract, timing views, netlist, parasitics and constraints
 VIEWS = $(BUILD_BACKEND)/views

@@ -29,17 +29,28 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
-# extraction
-# The extraction is read back for each corner, since extract_parasitics alone does not annotate both.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.0
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.0
-define_process_corner -ext_model_index 0 rc
-proc extract {} {
-  global backend platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $backend/eco.spef
-  read_spef -corner slow $backend/eco.spef
-  read_spef -corner fast $backend/eco.spef
+# parasitics
+# The routed database is extracted in a session of its own before this one (flow/extract.tcl), so that this session
+# keeps the router's minimum-area patches on the wires it does not reroute.
+proc read_parasitics {} {
+  global backend
+  read_spef -corner slow $backend/final.spef
+  read_spef -corner fast $backend/final.spef
+}
+
+# The scan enable is constant in both modes, so its own tree is only seen with the enable free.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock core_clk 300 [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en]
+  set_min_delay 0 -from [get_ports scan_en]
+}
+
+proc slew_violations {} {
+  free_scan_enable
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
 }
 
 proc report_violations {label} {
@@ -64,7 +75,7 @@ proc report_violations {label} {
   }
   set_case_analysis 0 [get_ports scan_en]
   set line [format "%-6s slew violations %d, capacitance violations %d" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    [slew_violations] [sta::max_capacitance_violation_count]]
   puts $line
   puts $report $line
   close $report
@@ -77,7 +88,7 @@ set hold_margin 15
 proc violations {} {
   global setup_margin hold_margin
   set count [expr {(1e12 * [sta::worst_slack_cmd max] < $setup_margin) + (1e12 * [sta::worst_slack_cmd min] < $hold_margin) +
-    [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    [slew_violations] + [sta::max_capacitance_violation_count]}]
   set_case_analysis 1 [get_ports scan_en]
   incr count [expr {1e12 * [sta::worst_slack_cmd min] < $hold_margin}]
   set_case_analysis 0 [get_ports scan_en]
@@ -85,7 +96,7 @@ proc violations {} {
 }
 
 file delete $backend/eco_report.txt
-extract
+read_parasitics
 report_violations before
 if {[violations] == 0} {
   puts "the routed database has no violations and is kept as it is"
@@ -105,11 +116,14 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# Slew and setup are repaired in functional mode, so that the scan enable's tree, constant in both modes, gains no
-# buffers. Hold is repaired in the shift mode and then in functional mode, as sign-off checks both.
+# Slew is repaired with the scan enable free, so that its tree reaches every clock gate's and flop's test enable
+# within the limit. Setup is repaired in functional mode, and hold in the shift mode and then in functional mode, as
+# sign-off checks both.
 remove_fillers
 global_route -start_incremental
+free_scan_enable
 repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
@@ -137,24 +151,100 @@ foreach inst $locked {
 }
 puts "cells added or resized: [llength $changed]"
 
-# reroute
-# Every signal net loses its wires and keeps its global route. A detailed route on top of the existing wires starts
-# with about 900,000 markers in its first pass on this block (run eco-02) and does not converge, while a full detailed
-# route on the incremental guides converges as the routing stage does.
-global_route -end_incremental -allow_congestion -congestion_report_file $backend/eco_congestion.rpt
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+# touched nets
+# A net loses its wires when a pin on it belongs to a new or resized cell, or to an unchanged cell that abuts one,
+# whose pin access the new neighbour can change. Every other net keeps its wires and the router's patches on them.
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+  dict lappend rows [[$inst getBBox] yMin] $inst
 }
-puts "nets rerouted: $rerouted"
+set touching [expr {[$block getDbUnitsPerMicron] / 10}]
+set touched {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set neighbours [list $inst]
+  if {[dict exists $rows [$box yMin]]} {
+    foreach other [dict get $rows [$box yMin]] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= [$box xMin] - $touching && [$other_box xMin] <= [$box xMax] + $touching} {
+        lappend neighbours $other
+      }
+    }
+  }
+  foreach cell $neighbours {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "nets rerouted: $rerouted of [llength [$block getNets]]"
+global_route -end_incremental -allow_congestion -congestion_report_file $backend/eco_congestion.rpt
 write_db $backend/eco_global_route.odb
 
 # detailed route
-# The iteration limit stops a route that does not converge, and the stage then fails with the database kept.
-detailed_route -output_drc $backend/eco_drc.rpt -droute_end_iter 30 -verbose 1
-set markers [detailed_route_num_drvs]
+# The router stops (DRT-1231) when an untouched net has lost its pin access next to a new cell. That net loses its
+# wires as well and the route runs again, up to three times. The router prints its marker count after each pass.
+proc route {} {
+  global backend
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $backend/eco_drc.rpt -droute_end_iter 30 -verbose 1}]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  set nets {}
+  foreach line [split $route_log \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
+      set iterm [[ord::get_db_block] findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  if {$nets eq {}} {
+    return stopped
+  }
+  return [lsort -unique $nets]
+}
+set blocked {}
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+  set blocked [route]
+  if {$blocked eq {} || $blocked eq "stopped"} break
+  foreach net $blocked {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "nets without pin access rerouted: [llength $blocked]"
+}
+set markers [expr {$blocked eq {} ? [detailed_route_num_drvs] : -1}]
+puts "incremental detailed route markers: $markers"
+
+# full reroute
+# An incremental route that stops or keeps markers gives way to a detailed route of every signal net on the
+# incremental guides, which converges as the routing stage does.
+if {$markers != 0} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "incremental route abandoned, nets rerouted: $rerouted"
+  detailed_route -output_drc $backend/eco_drc.rpt -droute_end_iter 30 -verbose 1
+  set markers [detailed_route_num_drvs]
+}
 puts "detailed route violations: $markers"
 if {$markers > 0} {
   write_db $backend/eco_failed.odb
@@ -177,12 +267,4 @@ check_placement -verbose
 write_db $backend/eco.odb
 write_def $backend/eco.def
 
-# timing after repair
-# The database is written first, because the extraction removes the router's minimum-area patches from the wires
-# it reads (138,551 patches before extract_parasitics, none after, on the routed database of run signoff-03).
-extract
-report_violations after
-utl::redirectFileAppendBegin $backend/eco_report.txt
-report_checks -path_delay max -scenes slow -group_path_count 10 -format end
-report_checks -path_delay min -group_path_count 10 -format end
-utl::redirectFileEnd
+# The timing after repair is reported by the finish stage, on its own extraction.

@@ -67,12 +67,25 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 
 # repair on the global routes
 # Repair runs wherever slack is under the margins that sign-off's extraction needs, which has read hold up to 11.5 ps
-# worse than the flow (run eco-02). Slew and setup are repaired in the functional mode, so that the scan enable's
-# tree gains no buffers, and hold in the shift mode and then the functional mode, as sign-off checks both. The tree's
-# non-default rules come off its nets first, since repair on a routed clock net with a rule has stopped the global
-# router (GRT-0183).
+# worse than the flow (run eco-02). Slew is repaired with the scan enable free, setup in the functional mode, and hold
+# in the shift mode and then the functional mode, as sign-off checks both. The tree's non-default rules come off its
+# nets first, since repair on a routed clock net with a rule has stopped the global router (GRT-0183).
 set setup_margin 10
 set hold_margin 15
+
+# The scan enable is constant in both modes, so its own tree is only seen with the enable free.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock core_clk 300 [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en]
+  set_min_delay 0 -from [get_ports scan_en]
+}
+proc slew_violations {} {
+  free_scan_enable
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
 proc hold_slack {} {
   set slack [sta::worst_slack_cmd min]
   set_case_analysis 1 [get_ports scan_en]
@@ -81,12 +94,14 @@ proc hold_slack {} {
   return [expr {1e12 * $slack}]
 }
 if {1e12 * [sta::worst_slack_cmd max] < $setup_margin || [hold_slack] < $hold_margin ||
-    [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    [slew_violations] > 0 || [sta::max_capacitance_violation_count] > 0} {
   foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
   global_route -start_incremental
+  free_scan_enable
   repair_design -slew_margin 5 -cap_margin 5
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
