@@ -67,12 +67,15 @@ scan-shift-bad: $(SCAN_DIR)/netlist.v
 	! $(PYTHON) scripts/scan_shift.py $(SCAN_DIR)/netlist.v $(SCAN_DIR)/bad_chains.txt $(SCAN_DIR)/bad
 
 # read latency of every bank: four register edges from issue to return, each stage with its slack
+# The routed database is timed on its extraction once the final stage has written it, and on the placement estimate
+# before that.
 LATENCY_DB ?= $(BUILD_BACKEND)/eco.odb
+LATENCY_SPEF ?= $(wildcard $(BUILD_BACKEND)/final_slow.spef)
 LATENCY_DIR = build/latency
 
 latency:
 	@mkdir -p $(LATENCY_DIR)
-	DB=$(LATENCY_DB) OUT=$(LATENCY_DIR)/slow.txt CORNER=slow openroad -no_init -no_splash -exit scripts/bank_latency.tcl > $(LATENCY_DIR)/slow.log 2>&1 || { tail -30 $(LATENCY_DIR)/slow.log; exit 1; }
+	DB=$(LATENCY_DB) $(if $(LATENCY_SPEF),SPEF=$(LATENCY_SPEF)) OUT=$(LATENCY_DIR)/slow.txt CORNER=slow openroad -no_init -no_splash -exit scripts/bank_latency.tcl > $(LATENCY_DIR)/slow.log 2>&1 || { tail -30 $(LATENCY_DIR)/slow.log; exit 1; }
 	cat $(LATENCY_DIR)/slow.txt
 
 # the same check against a bound of three cycles must fail
