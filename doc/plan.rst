@@ -357,11 +357,89 @@ The verdict output registers sit at the east end of their row gap, close to the 
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters at the northwest corner. The trunk runs east in the channel above the top row to the spine, then down the spine, in SLVT BUFx16f stages at most 90 um apart, on nets with double width and spacing. The farthest sinks, the bank logic of rb7, are about 605 um of route from the pin, so the trunk and cluster buffers are SLVT and the first tree aims at 300 ps of insertion delay, inside the 350 ps limit, with at most 80 ps of skew.
+``core_clk`` enters on the north edge within 20 um of the northwest corner. Its farthest sinks, the bank logic of rb7 in the southeast quarter, are about 560 um of Manhattan distance from the pin. The trunk runs east on M6 in the channel above the top row to the spine, then south on M7 down the spine. At each row gap a branch leaves the spine east and west on M6 and drops on M7 into the pin channel of each column, where that column's taps sit. Trunk and branches are made of SLVT BUFx16f stages about 90 um apart (at most 100 um), and their nets have double width and spacing on M6 and M7 (rule ``clock_trunk``).
 
-The ungated registers and the clock gates are split into 16 taps of about 400 sinks each. A tap is fed from the trunk stage that reaches it first, with a repeater at most every 110 um, and the tree builder makes the tree below each tap. Taps that arrive early get delay buffers until they are within 10 ps of the latest. The macros' clock pins hang on the register tree: each gets a BUFx4 beside its pin, fed by a BUFx12f from the tap net whose arrival best matches the mean.
+Sequential sinks are split into 16 taps of about 400 tap sinks each (ungated registers, clock gate clones and SRAM clock pins). A tap in an outer column is fed from its row gap's branch, a tap on the spine from the nearest spine stage, and a tap under the top channel from the trunk. Below each tap the tree has one level of SLVT BUFx16f and then the leaf drivers, which are SLVT BUFx12f with about 20 registers each or gate clones. The tree builder makes it from the tap net with BUFx16f and BUFx12f as its only buffers and clusters of 20 sinks.
 
-A clock gate placed under one trunk tap, as first planned, clocks its own pin 90 to 220 ps ahead of its registers, which the skew limit cannot absorb. Each of the 58 gates is therefore an SLVT ICGx5, cloned once for about every 10 of its registers, and the clones are leaves of the register tree beside their groups. All clones of a gate share its enable and test enable.
+Each of the 58 clock gates is an SLVT ICGx5, cloned once for about every 10 of its registers, and every clone shares the enable and test enable of its gate. A clone takes the place of a leaf buffer: its clock pin is moved onto the level-1 net that drives the leaf buffers around it, so gated and ungated registers sit at the same depth below the tap. Each SRAM clock pin is a sink of the tap that holds its own bank logic, and the builder's macro clustering gives it a leaf of its own, which is balanced with the registers of that tap. No buffer is added to an SRAM clock pin after balancing.
+
+Taps are balanced only after the latest tap has met its budget. The arrival at SS of every tap's latest register is measured first, and a tap over the budget below is fixed at its feed, its position or its level sizes. Then every tap more than 10 ps ahead of the latest gets SLVT BUFx6f delay stages (about 14 ps each) in front of its tap buffer, up to that arrival and never beyond it.
+
+Insertion delay is the latest rising arrival of ``core_clk`` at a sequential sink, and skew is the spread of these latest arrivals over the sequential sinks: the flip-flop clock pins and the SRAM clock pins. A clock gate's clock pin is a pin of the tree and not a sink. Its enable timing is judged by the clock-gating checks of the timing run, and each gate's lead over its own registers is reported beside the skew. The limits apply at SS, and the FF figures are reported beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - limit at SS
+   * - insertion delay
+     - 350 ps
+   * - skew
+     - 80 ps
+
+The budget follows the path to rb7's bank logic. A trunk or branch stage is a BUFx16f SLVT that drives its wire and the next stage's input (2.34 fF). Its delay is the SS Liberty delay for that load plus the Elmore delay of the wire. The platform gives the layers below at minimum width. The budget halves the resistance for the double width and keeps the minimum-width capacitance, so a 100 um stage takes 32 ps on M6 and 30 ps on M7, against 50 ps on M5 at minimum width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - resistance
+     - capacitance
+   * - M5
+     - 19.3 ohm/um
+     - 0.172 fF/um
+   * - M6
+     - 11.9 ohm/um
+     - 0.176 fF/um
+   * - M7
+     - 12.5 ohm/um
+     - 0.147 fF/um
+
+Below the tap the budget takes six level-1 buffers on the tap buffer over about 120 um of tree wire and seven leaf drivers on each level-1 buffer over 80 um, which serve about 850 registers. The gate clone's load, 12 registers and 17.2 fF, is taken from the latest routed tree. The first row is the delay of the port's driving cell in the constraints. The lengths add up to more than 560 um because each tree level is counted at its longest reach. The rows carry no derate, and the sum is then raised by the 5% late derate of the timing run.
+
+.. list-table:: Insertion budget to rb7's bank logic
+   :header-rows: 1
+
+   * - segment
+     - length
+     - delay at SS
+   * - input to the root buffer
+     -
+     - 11.3 ps
+   * - trunk in the top channel, M6, 2 stages
+     - 176 um
+     - 58.1 ps
+   * - trunk down the spine to the lower row gap, M7, 2 stages
+     - 191 um
+     - 58.2 ps
+   * - branch along the lower row gap and drop into column D, M6 and M7, 2 stages
+     - 160 um
+     - 55.3 ps
+   * - tap buffer
+     - 40 um
+     - 33.6 ps
+   * - level-1 buffer
+     - 25 um
+     - 31.3 ps
+   * - gate clone
+     - 15 um
+     - 37.4 ps
+   * - leaf wire
+     -
+     - 5.6 ps
+   * - sum
+     - 607 um
+     - 290.8 ps
+   * - with 5% OCV
+     -
+     - 305.3 ps
+   * - margin to the limit
+     -
+     - 44.7 ps
+
+The margin covers tree wire beyond the reach assumed here. If the extraction does not credit the double width, the three trunk and branch runs take 35 ps more and the margin falls to 8 ps, so the width is checked in the routed database.
+
+The rule must survive repair. Trunk and branch nets and their buffers are marked dont_touch before repair, so that repair neither buffers nor resizes them, and the step that takes the rules off the clock nets before repair at global route leaves their rule in place. After detailed routing a check reads every trunk and branch net in the routed database and fails the stage unless the net carries ``clock_trunk`` and its wires on M6 and M7 have double width.
 
 Power grid
 ~~~~~~~~~~
