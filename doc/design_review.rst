@@ -142,3 +142,63 @@ The clock tree as built (cloned clock gates, taps balanced to the latest, macro 
      - low
      - The specification now counts tap sinks: ungated registers and clock gates, about 400 of them a tap.
      - run cts-02 (tap listing in the stage log)
+
+Review of the clock budget
+--------------------------
+
+The clock section was rewritten with an insertion budget and a changed build (trunk on M6 and M7, branches along the row gaps, one level under each tap, SRAM clock pins on balanced leaves). It was reviewed from the requirements and the changed plan only, without the flow scripts or run records. Figures are the review's estimates from the kit's Liberty, RC and LEF tables. Of the earlier cases, C2 and C5 are closed by the plan, C3 and C4 only in part (C8 and C11), and C1 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C6
+     - Twice the minimum width (0.064 um) is not a legal M6 or M7 width in the kit's LEF, which allows 0.032, 0.16, 0.288 um and wider with 0.072 um spacing, and the extraction rules list one width only. Without the width credit the six trunk and branch stages take about 37 ps more, and with single-cut via stacks the budget reaches about 355 ps.
+     - high
+     - Use a legal width (0.16 um with at least 0.072 um spacing) only where the extracted resistance of a trunk net shows the credit, and count the via stacks in the budget.
+     - clock tree attempts of run clock-03
+   * - C7
+     - The taps are balanced on the placement estimate of clock wires (51.4 ohm/um), which reads a 100 um trunk stage at 81 ps instead of 32. Near taps are padded far too much and become the latest after routing. Run signoff-04 shows this at tap 7, delayed by nine stages (137 ps).
+     - high
+     - Measure and balance on the parasitics of the layers the trunk is routed on, check again at global route and allow one trim there.
+     - clock tree attempts of run clock-03; own check ``clock-report``
+   * - C8
+     - The tree builder puts the SRAM clock pins (25 fF each) on a macro tree at the root, about 54 ps ahead of the registers at SS, and the plan gives the macro inputs' hold no stated lead.
+     - high
+     - Take the SRAM clock pins off before the builder, hang each on a BUFx12f leaf under a level-1 buffer of its own tap, include them in balancing and state the lead.
+     - clock tree attempts of run clock-03; own checks ``clock-report`` and ``latency``
+   * - C9
+     - A tap of about 400 sinks needs about 64 leaf drivers (leaves and gate clones), against 42 in the budget. With clusters of 20 the builder adds levels (29 to 33 ps each) and buffers the gated nets.
+     - medium
+     - Build the levels below the tap in the stage's own script where the builder cannot give one level, and leave the clones' gated nets unbuffered.
+     - clock tree attempts of run clock-03
+   * - C10
+     - The skew figure takes late arrivals only, while sign-off times with 5% early and late derates. About 250 ps of unshared path on each side adds about 25 ps.
+     - medium
+     - Aim at 50 ps of spread at the taps, so that the derated figure stays inside 80 ps.
+     - own check ``clock-report``; sign-off slack
+   * - C11
+     - With the scan enable held at 1, the timer passes no edge through a clock gate, so hold repair in the shift mode does not see hops into or out of gated registers, which sign-off times. A hop from a padded near tap to a far tap can miss hold at FF by about 20 ps.
+     - medium
+     - Leave the scan enable free in the flow's placement and tree stages, as they do, and report shift-mode hold at FF.
+     - sign-off slack in mode ``shift`` at FF
+   * - C12
+     - A BUFx6f delay stage is 17 ps at SS and 11 ps at FF, not 14 ps, so a tap can stay up to 17 ps early.
+     - low
+     - Round to the nearest stage and carry the remainder in the skew budget.
+     - own check ``clock-report``
+   * - C13
+     - Registers on port paths must lie within 5% of the period of the mean arrival. The pins section still says that the verdict registers' clock arrives late, which balancing no longer gives.
+     - low
+     - State the 50 ps window as a tree target at SS and FF and keep port registers on ungated leaves.
+     - sign-off clock check (port-register skew)
+   * - C14
+     - Macros block M1 to M4 only, so trunk nets may cross macro tops on M6 and M7, and repair can still resize tap buffers and delay stages that are not marked.
+     - low
+     - Keep the trunk off the macro columns and clear of the grid's via columns, and mark tap buffers and delay stages dont_touch with the trunk.
+     - clock tree attempts of run clock-03

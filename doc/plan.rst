@@ -352,7 +352,7 @@ Pins
    * - ``scan_``
      - north, near the spine
 
-The verdict output registers sit at the east end of their row gap, close to the pins, on that gap's clock branch, with a pipeline register from the spine in front of them. Their clock arrives late (far from the northwest root), and the 500 ps output budget counts from the mean clock arrival, so a register at the spine would leave too little time for a 160 um wire to the east edge.
+The verdict output registers sit at the east end of their row gap, close to the pins, on that gap's clock branch, with a pipeline register from the spine in front of them. They sit on ungated leaves, within 50 ps of the mean clock arrival at SS and FF as the sign-off clock check requires, and the 500 ps output budget counts from the mean arrival, so a register at the spine would leave too little time for a 160 um wire to the east edge.
 
 Clock tree
 ~~~~~~~~~~
