@@ -20,3 +20,4 @@ cts-02,9c6f4bc,cts,25.1,0.0,7.3,,,,,trunk from the northwest pin on the flow-04 
 signoff-03,aac7f4f,signoff,-23.3,-46.4,-20.4,0,44307,11338,73893,first make signoff from a clean checkout; stock tree; ECO repaired 4273 cells then rerouted every net (flow: SS setup -31.4 ps; FF hold -20.4 ps); SIGNOFF FAIL: routing (44307 checker markers); drc (55070 markers in rules stock blocks keep); lvs (18 M2 strips lost in streaming); a stale electrical row; open rtl; slack; clocks; own clock-report 520.0/238.6 ps
 signoff-04,63eeb5a,signoff,14.2,0.0,5.7,0,43080,11026,68798,make signoff on the trunk layout with registers as written; slack; clocks; LVS; IR; rtl pass; SIGNOFF FAIL: routing and drc from minimum-area patches lost in the ECO stage; stale rtl/slack/clocks rows; open electrical (18 scan-enable slew pins); own clock-report 458.9/106.7 ps
 eco-03,none,eco,,,,,3509,,,incremental ECO on the routed database of signoff-04 with parasitics from a separate session (patches kept): 1549 cells; 1429 nets rerouted; 606 markers at 20% of the first pass (898004 in eco-02); 3895 then 1201 after two passes; two pin-access restarts (DRT-1231); stopped at the end of the session
+drc-01,none,drc,,,,,9,,,command DRC alone on the routing-stage database of signoff-04 with its 136799 patches: 9 markers in 20 of 256 windows (8390 in the same areas of signoff-04); each on the edge of its window; stopped after 20 windows; own check drc-markers clears them on the whole GDS
