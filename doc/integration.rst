@@ -65,26 +65,62 @@ The IR-drop limit is 3% on each rail at the block level, counting 3.0 mW for eac
 Hand-off views
 --------------
 
-``make views`` builds them from the routed database into ``build/backend/views``, and ``make signoff`` builds them after its checks.
+``make views`` writes one file for each view from the routed database into ``build/backend/views``, and ``make signoff`` builds them after its checks. The run and commit that made them are given in the README's run table.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - view
-   * - ``final.gds``
-     - layout, cells as instances, streamed with the platform's layer map
+   * - ``sav.gds``
+     - layout, cells as instances of the kit's cell layouts, streamed with the platform's layer map
    * - ``sav.lef``
-     - abstract: outline, pins and blockages
+     - abstract: outline, pins and the blockages of every layer the block uses
    * - ``sav_slow.lib``, ``sav_fast.lib``
-     - timing views at SS and FF, each written in a session with only that corner loaded
-   * - ``final.v``
-     - flat netlist, without taps and fillers
+     - timing views of the functional mode at SS and FF
+   * - ``sav.v``
+     - flat netlist without taps and fillers
+   * - ``sav_physical.v``
+     - flat netlist with taps and fillers
    * - ``sav_slow.spef``, ``sav_fast.spef``
      - extracted parasitics (the kit has one set of extraction rules, so the two hold the same values)
-   * - ``sav_func.sdc``
-     - the functional constraints as the timer resolved them after the tree
+   * - ``sav_func.sdc``, ``sav_shift.sdc``
+     - the constraints of each mode as the timer resolved them on the routed database, without port drivers
    * - ``func.sdc``, ``shift.sdc``
-     - the project's constraints of both modes
+     - the project's constraints of both modes, with the sign-off driver on every input
+   * - ``view_arcs_slow.txt``, ``view_arcs_fast.txt``
+     - one setup and one hold arc of each timing view against flat timing, and the ``core_clk`` transition at each corner
 
-The timing views count the driving cell that the constraints set on each input, the clock ports included, into their arcs, so a top level that times the block through them sees hold better than flat timing by about that cell's delay on the clock port. This was not measured on this block. Until the block is signed off, the README lists what is open. Figures that rest on the fakeram macros' typical-only Liberty are estimates.
+Each timing view is written in a session with only its corner loaded, because with both corners loaded the fast view takes the slow clock-to-output and hides hold misses at the top level. The timing views and the resolved constraints are written from a copy of the constraints without ``set_driving_cell``, so every port has an ideal edge. The top level puts its own driver on each pin, and a driving cell in the constraints would be counted a second time in the view's arcs from that pin.
+
+The views are compared with flat timing on the path from ``desc_valid`` to its first register. The path is timed at each corner with the same port constraints in two ways: through the view, in a top level that holds one instance of it, and flat, on the block's netlist and SPEF. Both carry BUFx2_ASAP7_75t_R on ``core_clk`` and ``desc_valid``, 400 ps and 0 ps of input delay and the uncertainty of the functional mode, and each is timed with the functional derates (0.95 early, 1.05 late) and without them.
+
+.. list-table:: View minus flat slack on ``desc_valid`` to its first register, views of the current script on the routed database of run signoff-04
+   :header-rows: 1
+
+   * - corner
+     - check
+     - with derates (ps)
+     - without derates (ps)
+   * - SS
+     - setup
+     - +27.6
+     - +3.0
+   * - SS
+     - hold
+     - +27.0
+     - +1.6
+   * - FF
+     - setup
+     - +16.5
+     - +1.2
+   * - FF
+     - hold
+     - +16.0
+     - +0.3
+
+Without derates the views agree with flat timing within a few ps. With them, the views read both setup and hold better than flat timing by about 5% of the clock insertion delay, because ``write_timing_model`` leaves the derates out of the arcs. A top level that times the block through its views must therefore keep that margin at the block's ports, or time the block flat. The views of run signoff-04, which were written with the port drivers, read setup 29.9 ps and hold 19.5 ps better than flat timing at SS with the derates.
+
+``core_clk`` is timed with BUFx2_ASAP7_75t_R driving the port, as in sign-off. On the routed database of run signoff-04 that driver gives a late transition (10% to 90%) of 26.8 ps rising and 22.2 ps falling at SS, and 13.5 ps and 12.3 ps at FF. These are the slews of the port in a flat timing session with the block's SPEF, and the first trunk buffer sees the same edge within 0.1 ps. The insertion delay and skew in the README are measured with this edge, so the chip's clock spine must deliver ``core_clk`` with a transition no slower than these, or add the difference to the block's insertion delay. The timing views assume an ideal edge at the port.
+
+Until the block is signed off, the README lists what is open. Figures that rest on the fakeram macros' typical-only Liberty are estimates.

@@ -3,13 +3,13 @@ KLAYOUT ?= klayout
 
 export BUILD_BACKEND
 
-.PHONY: scan cts route eco final clock-report clock-report-bad views
+.PHONY: scan cts route eco final clock-report clock-report-bad views floorplan-note
 
 scan: $(BUILD_BACKEND)/scan.odb
 cts: $(BUILD_BACKEND)/cts.odb
 route: $(BUILD_BACKEND)/final.odb
 eco: $(BUILD_BACKEND)/eco.odb
-final: $(BUILD_BACKEND)/final.gds
+final: $(BUILD_BACKEND)/final.gds $(BUILD_BACKEND)/final.png
 
 # content stamps
 BACKEND_INPUTS_scan = $(BUILD)/place.hash flow/scan.tcl
@@ -48,11 +48,17 @@ $(BUILD_BACKEND)/eco.odb: $(BUILD_BACKEND)/eco.hash $(BUILD_BACKEND)/final.odb
 		$(OPENROAD) -log $(BUILD_BACKEND)/extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD_BACKEND)/eco.log flow/eco.tcl
 
-# netlist, parasitics and stream
+# netlist, parasitics, stream and picture
+LAYOUT_PICTURE = taskset -c $(CPUS) $(PYTHON_EXE) flow/layout_picture.py
+
 $(BUILD_BACKEND)/final.gds: $(BUILD_BACKEND)/final.hash $(BUILD_BACKEND)/eco.odb
 	$(OPENROAD) -log $(BUILD_BACKEND)/finish.log flow/finish.tcl
 	taskset -c $(CPUS) $(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(BUILD_BACKEND)/eco.def -rd gds_file=$@ \
-		-rd picture=$(BUILD_BACKEND)/final.png > $(BUILD_BACKEND)/stream.log 2>&1
+		> $(BUILD_BACKEND)/stream.log 2>&1
+
+# The picture is a target of its own, so that a failure to draw it stops no sign-off.
+$(BUILD_BACKEND)/final.png: $(BUILD_BACKEND)/final.gds flow/layout_picture.py
+	$(LAYOUT_PICTURE) $(BUILD_BACKEND)/eco.def $@ > $(BUILD_BACKEND)/picture.log 2>&1
 
 # clock check on the routed database
 clock-report: $(BUILD_BACKEND)/eco.odb
@@ -63,17 +69,57 @@ clock-report-bad: $(BUILD_BACKEND)/eco.odb
 	! CLOCK_DB=$(BUILD_BACKEND)/eco.odb SKEW_LIMIT_PS=10 $(OPENROAD) -log $(BUILD_BACKEND)/clock_report_bad.log \
 		scripts/clock_report.tcl
 
-# hand-off views: GDS, abstract, timing views, netlist, parasitics and constraints
+# hand-off views
 VIEWS = $(BUILD_BACKEND)/views
+VIEW_FILES = $(addprefix $(VIEWS)/,sav.gds sav.lef sav_slow.lib sav_fast.lib sav.v sav_physical.v sav_slow.spef \
+	sav_fast.spef sav_func.sdc sav_shift.sdc func.sdc shift.sdc view_arcs_slow.txt view_arcs_fast.txt)
+STA = taskset -c $(CPUS) sta -no_init -no_splash -exit -threads $(NUM_CORES)
 
-views: $(VIEWS)/sav.lef
+views: $(VIEW_FILES)
 
-$(VIEWS)/sav.lef: $(BUILD_BACKEND)/final.gds flow/views.tcl constraints/func.sdc
+$(VIEWS)/sav_slow.lib $(VIEWS)/sav.lef $(VIEWS)/sav_func.sdc $(VIEWS)/sav_physical.v &: $(BUILD_BACKEND)/final.gds \
+		flow/views.tcl constraints/func.sdc
+	@mkdir -p $(VIEWS)
+	CORNER=slow $(OPENROAD) -log $(VIEWS)/slow.log flow/views.tcl
+
+$(VIEWS)/sav_fast.lib: $(BUILD_BACKEND)/final.gds flow/views.tcl constraints/func.sdc
 	@mkdir -p $(VIEWS)
 	CORNER=fast $(OPENROAD) -log $(VIEWS)/fast.log flow/views.tcl
-	CORNER=slow $(OPENROAD) -log $(VIEWS)/slow.log flow/views.tcl
-	cp $(BUILD_BACKEND)/final.gds $(BUILD_BACKEND)/final.v $(VIEWS)/
-	cp $(BUILD_BACKEND)/final_slow.spef $(VIEWS)/sav_slow.spef
-	cp $(BUILD_BACKEND)/final_fast.spef $(VIEWS)/sav_fast.spef
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	ls -l $(VIEWS)
+
+$(VIEWS)/sav_shift.sdc: $(BUILD_BACKEND)/final.gds flow/views.tcl constraints/shift.sdc
+	@mkdir -p $(VIEWS)
+	CORNER=slow MODE=shift $(OPENROAD) -log $(VIEWS)/shift.log flow/views.tcl
+
+$(VIEWS)/sav.gds: $(BUILD_BACKEND)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/sav.v: $(BUILD_BACKEND)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $(BUILD_BACKEND)/final.v $@
+
+$(VIEWS)/sav_%.spef: $(BUILD_BACKEND)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $(BUILD_BACKEND)/final_$*.spef $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# view against flat timing, one port arc each for setup and hold
+$(VIEWS)/view_arcs_%.txt: $(VIEWS)/sav_%.lib $(BUILD_BACKEND)/final.gds scripts/view_arcs.tcl
+	CORNER=$* $(STA) scripts/view_arcs.tcl > $(VIEWS)/view_arcs_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS)/view_arcs_$*.log; rm -f $@; exit 1; }
+
+# floorplan note: bank placement, latency, clock, grid and pins measured on the routed database, and its picture
+# The latency table is written even when a bank misses, so that the note shows the miss.
+FLOORPLAN_DIR = $(BUILD_BACKEND)/floorplan
+FLOORPLAN_TIMING = DB=$(BUILD_BACKEND)/eco.odb SPEF=$(BUILD_BACKEND)/final_slow.spef
+
+floorplan-note: $(BUILD_BACKEND)/final.png scripts/floorplan_note.tcl scripts/bank_latency.tcl
+	@mkdir -p $(FLOORPLAN_DIR)
+	$(FLOORPLAN_TIMING) CORNER=slow OUT=$(FLOORPLAN_DIR)/latency.txt $(OPENROAD) -log $(FLOORPLAN_DIR)/latency.log \
+		scripts/bank_latency.tcl || true
+	$(FLOORPLAN_TIMING) LATENCY=$(FLOORPLAN_DIR)/latency.txt OUT=doc/floorplan_measured.inc $(OPENROAD) \
+		-log $(FLOORPLAN_DIR)/note.log scripts/floorplan_note.tcl
+	cp $(BUILD_BACKEND)/final.png doc/images/sav_floorplan.png

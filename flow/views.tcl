@@ -2,6 +2,7 @@ set backend $::env(BUILD_BACKEND)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views $backend/views
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set tag [dict get {slow SS fast FF} $corner]
 
 # one corner a session
@@ -17,16 +18,37 @@ foreach master {fakeram7_2048x39 fakeram7_256x256 fakeram_256x128} {
 }
 read_db $backend/eco.odb
 
+# constraints without port drivers
+# write_timing_model counts the driving cell of a port into the arcs from it, the clock port included, and the top
+# level puts its own driver on the same pin. The views are therefore timed from a copy of the constraints with the
+# set_driving_cell lines left out, and the ports keep an ideal edge.
+set source [open constraints/$mode.sdc]
+set lines [split [read $source] \n]
+close $source
+set copy $views/${mode}_${corner}_no_driver.sdc
+set output [open $copy w]
+puts $output [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
+close $output
+
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $copy
 set_propagated_clock [all_clocks]
 read_spef $backend/final_$corner.spef
 
-# timing view
-write_timing_model -library_name sav_$corner $views/sav_$corner.lib
+# shift constraints
+if {$mode eq "shift"} {
+  write_sdc -digits 3 -no_timestamp $views/sav_shift.sdc
+  exit
+}
 
-# abstract and resolved constraints, once
+# timing view
+# write_timing_model leaves the derates out of the arcs, so the view reads setup and hold better than flat timing by
+# the derate of the clock tree. view_arcs_*.txt gives the figure at each corner.
+write_timing_model -library_name sav_$corner -cell_name sav $views/sav_$corner.lib
+
+# abstract, resolved constraints and netlist with the physical cells, once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/sav.lef
-  write_sdc -digits 3 $views/sav_func.sdc
+  write_sdc -digits 3 -no_timestamp $views/sav_func.sdc
+  write_verilog $views/sav_physical.v
 }
