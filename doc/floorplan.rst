@@ -31,7 +31,7 @@ A read is issued by the requester's request register at edge 0 and returns to it
 Clock
 -----
 
-The trunk is built of SLVT BUFx16f stages on nets with double width and spacing. It runs east in the channel above the top row from the pin to the spine, then down the spine. The arrival is the late arrival of the rising edge at SS.
+The trunk is built of SLVT BUFx16f stages. Its nets carry no wider rule in the routed database, because the routing stage takes the rules off every net before its repair at global route. It runs east in the channel above the top row from the pin to the spine, then down the spine. The arrival is the late arrival of the rising edge at SS.
 
 .. include:: floorplan_measured.inc
    :start-after: .. trunk begin
