@@ -36,11 +36,11 @@ whole GDS each of these vias is enclosed and each pad is part of its wire.
 The project's own check ``make drc-markers`` (script ``scripts/drc_markers.py``) stands in for these markers. It
 reads the rules that failed from the command's report, takes each marker of those rules, and runs the kit's own deck
 on a clip of the whole GDS reaching 2 um around every marker; a marker stands if the same rule fires within 0.1 um of
-it. On the first eight windows of this run all five markers cleared. Given window 0's own GDS in place of the whole
-layout, the three V1.M2.EN.2 markers of window 0 stood and the check failed, as it must on a layout that lacks the
-patches::
+it. All nine markers of the 20 windows cleared. Given window 0's own GDS in place of the whole layout, with the markers
+of the first eight windows, the three V1.M2.EN.2 markers of window 0 stood and the check failed, as it must on a
+layout that lacks the patches::
 
-   markers that stand on the whole layout: 0 of 5
+   markers that stand on the whole layout: 0 of 9
    PASS every marker clears on the whole layout
 
    markers that stand on the whole layout: 3 of 5
