@@ -3,7 +3,7 @@ KLAYOUT ?= klayout
 
 export BUILD_BACKEND
 
-.PHONY: scan cts route eco final clock-report clock-report-bad views floorplan-note
+.PHONY: scan cts route eco final clock-report clock-report-bad views floorplan-note timing-excerpts
 
 scan: $(BUILD_BACKEND)/scan.odb
 cts: $(BUILD_BACKEND)/cts.odb
@@ -59,6 +59,17 @@ $(BUILD_BACKEND)/final.gds: $(BUILD_BACKEND)/final.hash $(BUILD_BACKEND)/eco.odb
 # The picture is a target of its own, so that a failure to draw it stops no sign-off.
 $(BUILD_BACKEND)/final.png: $(BUILD_BACKEND)/final.gds flow/layout_picture.py
 	$(LAYOUT_PICTURE) $(BUILD_BACKEND)/eco.def $@ > $(BUILD_BACKEND)/picture.log 2>&1
+
+# worst setup and hold path of each mode at SS and FF on the final netlist and SPEF, one corner a session
+TIMING_EXCERPTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD_BACKEND)/timing/$(mode)_$(corner).txt))
+
+timing-excerpts: $(TIMING_EXCERPTS)
+
+$(BUILD_BACKEND)/timing/%.txt: $(BUILD_BACKEND)/final.gds scripts/worst_paths.tcl
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$@ \
+		taskset -c $(CPUS) sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/worst_paths.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
 
 # clock check on the routed database
 clock-report: $(BUILD_BACKEND)/eco.odb
