@@ -6,7 +6,7 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 4
 
 .PHONY: bench function model cases early ci xcheck xcheck-bad scan-shift scan-shift-bad latency latency-bad \
-	slvt-share slvt-share-bad drc-markers signoff
+	slvt-share slvt-share-bad drc-markers signoff workload-7 workload-7-bad
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
@@ -48,6 +48,36 @@ xcheck-bad:
 	iverilog -g2012 -o $(XCHECK_DIR)/bad/sav.vvp -s reset_xcheck scripts/reset_xcheck.sv $(addprefix $(XCHECK_DIR)/bad/,$(XCHECK_RTL)) sim/*.sv $(XCHECK_CELLS) > $(XCHECK_DIR)/bad/build.log 2>&1
 	vvp -n $(XCHECK_DIR)/bad/sav.vvp > $(XCHECK_DIR)/bad/run.log 2>&1
 	grep -q "^XCHECK FAIL" $(XCHECK_DIR)/bad/run.log
+
+# workload run with seven-cycle returns, three spare stations on every bank
+# The simulator exits 0 on a failed bench, so the log is read for the pass lines and the figure.
+WORKLOAD7_DIR = build/workload7
+WORKLOAD7_STATIONS = 3
+WORKLOAD7_EDGES = 7
+WORKLOAD7_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+VERILATOR_FLAGS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	-Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench --top-module sav_tb -o bench --x-initial unique \
+	--x-assign unique --output-groups 1 --output-split-cfuncs 1000 -Itb -Irtl
+
+workload-7:
+	@rm -rf $(WORKLOAD7_DIR)
+	@mkdir -p $(WORKLOAD7_DIR)
+	verilator $(VERILATOR_FLAGS) -DSAV_RETURN_STATIONS=$(WORKLOAD7_STATIONS) --Mdir $(WORKLOAD7_DIR)/obj sim/*.sv sim/cells/*.sv \
+	  $(XCHECK_RTL) $(WORKLOAD7_BENCH) tb/return_check.sv > $(WORKLOAD7_DIR)/build.log 2>&1 || { tail -20 $(WORKLOAD7_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(WORKLOAD7_DIR)/obj -f Vbench.mk -j 1 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(WORKLOAD7_DIR)/build.log 2>&1 || { tail -20 $(WORKLOAD7_DIR)/build.log; exit 1; }
+	$(WORKLOAD7_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=1 +return_edges=$(WORKLOAD7_EDGES) > $(WORKLOAD7_DIR)/run.log 2>&1; \
+	status=$$?; \
+	grep -E "^(FIGURE|SUMMARY|BENCH|RETURN)" $(WORKLOAD7_DIR)/run.log; \
+	figure=$$(sed -n "s/^FIGURE verdicts_per_kcycle \([0-9][0-9]*\)$$/\1/p" $(WORKLOAD7_DIR)/run.log); \
+	if [ $$status != 0 ] || [ -z "$$figure" ] || grep -q "BENCH FAIL\|RETURN FAIL" $(WORKLOAD7_DIR)/run.log || \
+	  ! grep -q "^BENCH PASS" $(WORKLOAD7_DIR)/run.log || ! grep -q "^RETURN PASS" $(WORKLOAD7_DIR)/run.log; then \
+	  echo "workload-7: failed, see $(WORKLOAD7_DIR)/run.log"; exit 1; \
+	fi; \
+	echo "workload-7: $$figure verdicts per 1,000 cycles with $(WORKLOAD7_EDGES)-cycle returns"
+
+# the same run with four-cycle returns must fail
+workload-7-bad:
+	! $(MAKE) --no-print-directory workload-7 WORKLOAD7_STATIONS=0 WORKLOAD7_DIR=$(WORKLOAD7_DIR)-bad
 
 # shift through every scan chain of the stitched netlist
 SCAN_DB ?= $(BUILD_BACKEND)/eco.odb

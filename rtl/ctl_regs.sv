@@ -1,6 +1,8 @@
 module ctl_regs
   import sav_pkg::*;
-(
+#(
+  parameter int RETURN_STATIONS = 0
+) (
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   core_ready,
@@ -189,7 +191,8 @@ module ctl_regs
   logic read_done;
 
   serial_requester #(
-    .REQ (REQ_CTL)
+    .REQ             (REQ_CTL),
+    .RETURN_STATIONS (RETURN_STATIONS)
   ) u_requester (
     .clk         (clk),
     .rst         (rst),

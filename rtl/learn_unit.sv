@@ -1,6 +1,8 @@
 module learn_unit
   import sav_pkg::*;
-(
+#(
+  parameter int RETURN_STATIONS = 0
+) (
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
@@ -336,7 +338,8 @@ module learn_unit
   logic req_write_q;
 
   serial_requester #(
-    .REQ (REQ_LEARN)
+    .REQ             (REQ_LEARN),
+    .RETURN_STATIONS (RETURN_STATIONS)
   ) u_requester (
     .clk         (clk),
     .rst         (rst),

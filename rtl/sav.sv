@@ -1,6 +1,8 @@
 module sav
   import sav_pkg::*;
-(
+#(
+  parameter int RETURN_STATIONS = 0
+) (
   input  logic                     core_clk,
   input  logic                     core_rst_n,
   input  logic                     mgmt_clk,
@@ -154,7 +156,8 @@ module sav
   // lookup lanes
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     sav_lane #(
-      .LANE (lane)
+      .LANE            (lane),
+      .RETURN_STATIONS (RETURN_STATIONS)
     ) u_lane (
       .clk            (core_clk),
       .rst            (core_rst),
@@ -208,7 +211,9 @@ module sav
   );
 
   // learn unit, the single writer
-  learn_unit u_learn_unit (
+  learn_unit #(
+    .RETURN_STATIONS (RETURN_STATIONS)
+  ) u_learn_unit (
     .clk              (core_clk),
     .rst              (core_rst),
     .scan_en          (scan_en),
@@ -279,7 +284,9 @@ module sav
     .reg_idle       (reg_idle)
   );
 
-  ctl_regs u_ctl_regs (
+  ctl_regs #(
+    .RETURN_STATIONS (RETURN_STATIONS)
+  ) u_ctl_regs (
     .clk                (core_clk),
     .rst                (core_rst),
     .core_ready         (core_ready),
@@ -327,10 +334,11 @@ module sav
   // flow-map banks fm0 to fm3
   for (genvar bank = 0; bank < FLOW_BANKS; bank++) begin : g_flow
     xbar_bank #(
-      .TABLE       (TABLE_FLOW),
-      .BANK        (bank),
-      .WIDTH       (FLOW_WORD),
-      .ADDR_BITS   (11)
+      .TABLE           (TABLE_FLOW),
+      .BANK            (bank),
+      .WIDTH           (FLOW_WORD),
+      .ADDR_BITS       (11),
+      .RETURN_STATIONS (RETURN_STATIONS)
     ) u_bank (
       .clk          (core_clk),
       .rst          (core_rst),
@@ -351,10 +359,11 @@ module sav
   // host banks hb0 to hb7
   for (genvar bank = 0; bank < HOST_BANKS; bank++) begin : g_host
     xbar_bank #(
-      .TABLE       (TABLE_HOST),
-      .BANK        (bank),
-      .WIDTH       (HOST_WORD),
-      .ADDR_BITS   (8)
+      .TABLE           (TABLE_HOST),
+      .BANK            (bank),
+      .WIDTH           (HOST_WORD),
+      .ADDR_BITS       (8),
+      .RETURN_STATIONS (RETURN_STATIONS)
     ) u_bank (
       .clk          (core_clk),
       .rst          (core_rst),
@@ -375,10 +384,11 @@ module sav
   // range banks rb0 to rb7
   for (genvar bank = 0; bank < RANGE_BANKS; bank++) begin : g_range
     xbar_bank #(
-      .TABLE       (TABLE_RANGE),
-      .BANK        (bank),
-      .WIDTH       (RANGE_WORD),
-      .ADDR_BITS   (8)
+      .TABLE           (TABLE_RANGE),
+      .BANK            (bank),
+      .WIDTH           (RANGE_WORD),
+      .ADDR_BITS       (8),
+      .RETURN_STATIONS (RETURN_STATIONS)
     ) u_bank (
       .clk          (core_clk),
       .rst          (core_rst),

@@ -1,7 +1,8 @@
 module sav_lane
   import sav_pkg::*;
 #(
-  parameter int LANE = 0
+  parameter int LANE = 0,
+  parameter int RETURN_STATIONS = 0
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -31,7 +32,7 @@ module sav_lane
   localparam int CONTEXT_BITS = $clog2(NUM_CONTEXTS);
   localparam int SLOT_BITS = $clog2(NUM_REQ);
   localparam int COUNT_BITS = $clog2(NUM_CONTEXTS + 1);
-  localparam int RETURN_DELAY = 4;
+  localparam int RETURN_DELAY = 4 + RETURN_STATIONS;
   localparam int QUEUE_DEPTH = 4;
 
   // A refused request is loaded while the slot count reads this value, so
@@ -215,7 +216,7 @@ module sav_lane
     end
   end
 
-  // issue record, one entry per slot until the return at edge 4
+  // issue record, one entry per slot until the return
   logic [RETURN_DELAY-1:0] record_valid;
   logic [RETURN_DELAY-1:0] record_reissue;
   logic [CONTEXT_BITS-1:0] record_context [RETURN_DELAY];

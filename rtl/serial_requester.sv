@@ -1,7 +1,8 @@
 module serial_requester
   import sav_pkg::*;
 #(
-  parameter int REQ = REQ_LEARN
+  parameter int REQ = REQ_LEARN,
+  parameter int RETURN_STATIONS = 0
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -21,7 +22,7 @@ module serial_requester
 
   localparam int SLOT_BITS = (NUM_REQ > 4) ? 3 : 2;
   localparam int RELOAD_SLOT = (REQ + NUM_REQ - 1) % NUM_REQ;
-  localparam int RETURN_EDGES = 4;
+  localparam int RETURN_EDGES = 4 + RETURN_STATIONS;
 
   logic [SLOT_BITS-1:0]    slot_q;
   logic [SLOT_BITS-1:0]    slot_next;

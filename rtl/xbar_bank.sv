@@ -4,7 +4,8 @@ module xbar_bank
   parameter logic [1:0] TABLE = TABLE_FLOW,
   parameter int         BANK = 0,
   parameter int         WIDTH = FLOW_WORD,
-  parameter int         ADDR_BITS = 11
+  parameter int         ADDR_BITS = 11,
+  parameter int         RETURN_STATIONS = 0
 ) (
   input  logic                             clk,
   input  logic                             rst,
@@ -179,14 +180,34 @@ module xbar_bank
   // served and owner
   logic [NUM_REQ-1:0] served;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      served <= '0;
-      bank_owner <= '0;
-    end else begin
-      served <= grant;
-      bank_owner <= served;
+  // Without stations both registers stay in one process and the data register in its own, as the mapped netlist
+  // changes when they are split.
+  if (RETURN_STATIONS == 0) begin : g_owner
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        served <= '0;
+        bank_owner <= '0;
+      end else begin
+        served <= grant;
+        bank_owner <= served;
+      end
     end
+  end else begin : g_owner
+    // Spare stations follow the bank return register, so the arbiter and the request slots keep their timing.
+    // Every requester waits the same number of extra edges for its return.
+    logic [RETURN_STATIONS:0][NUM_REQ-1:0] stage_owner;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        served <= '0;
+        stage_owner <= '0;
+      end else begin
+        served <= grant;
+        stage_owner <= {stage_owner[RETURN_STATIONS-1:0], served};
+      end
+    end
+
+    assign bank_owner = stage_owner[RETURN_STATIONS];
   end
 
   // bank return data
@@ -199,8 +220,33 @@ module xbar_bank
     .gclk    (data_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    bank_data <= macro_rdata;
+  if (RETURN_STATIONS == 0) begin : g_data
+    always_ff @(posedge data_clk) begin
+      bank_data <= macro_rdata;
+    end
+  end else begin : g_data
+    logic [RETURN_STATIONS:0][WIDTH-1:0] stage_data;
+
+    always_ff @(posedge data_clk) begin
+      stage_data[0] <= macro_rdata;
+    end
+
+    for (genvar s = 1; s <= RETURN_STATIONS; s++) begin : g_spare
+      logic spare_clk;
+
+      clock_gate u_spare_gate (
+        .clk     (clk),
+        .enable  (g_owner.stage_owner[s-1] != '0),
+        .scan_en (scan_en),
+        .gclk    (spare_clk)
+      );
+
+      always_ff @(posedge spare_clk) begin
+        stage_data[s] <= stage_data[s-1];
+      end
+    end
+
+    assign bank_data = stage_data[RETURN_STATIONS];
   end
 
   // one grant at most, writes only from the learn station, rows in range

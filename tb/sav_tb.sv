@@ -27,7 +27,14 @@ module sav_tb;
   logic [16:0]  scan_in;
   logic [16:0]  scan_out;
 
+  // The netlist has no parameters, so the override is made only in builds that set the macro.
+`ifdef SAV_RETURN_STATIONS
+  sav #(
+    .RETURN_STATIONS (`SAV_RETURN_STATIONS)
+  ) dut (
+`else
   sav dut (
+`endif
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .mgmt_clk      (mgmt_clk),
