@@ -96,7 +96,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - Eight contexts allow 32 cycles of residence at one verdict every four cycles. With the three spare stations in use, 3.25 dependent reads of about nine cycles each take 29 cycles, so refusals and slot waits push a lane below the rate.
      - medium
      - Twelve contexts a lane, sized for seven-cycle reads with refusals and slot waits.
-     - lane model of the reference model at four- and seven-cycle reads; testbench run ``workload``
+     - lane model of the reference model at four- and seven-cycle reads; testbench run ``workload`` (595) and ``make workload-7`` with seven-cycle returns on every bank (582)
    * - S4
      - The output budget counts clock insertion against the verdict outputs. A register at the spine leaves about 160 um of wire to the east edge, and with 300 to 350 ps of insertion only 30 to 80 ps remain for clock-to-output, the wire and OCV.
      - medium

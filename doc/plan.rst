@@ -185,7 +185,9 @@ A lane holds up to 12 descriptors at once, one in each context. Each context ste
 Throughput and context count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the target mix a quarter of the descriptors go to range search. A full list takes up to five probes (3.25 reads a descriptor on average: one flow read, one host read and 1.25 range probes per descriptor at five probes per search), so one request slot a cycle gives a lane one verdict every 3.25 cycles at best. With four-edge returns, one decode stage, one compare and decision stage and one scheduling cycle, each dependent read occupies its context for seven cycles, so a descriptor stays in the lane for about 3.25 x 7 + 4 = 27 cycles including dispatch and the verdict queue. One verdict every four cycles then needs 27 / 4 = 6.8 contexts. With all three spare stations in use the stay grows to about 3.25 x 10 + 4 = 37 cycles and 9.2 contexts; refusals and waits for the slot add more. Twelve contexts cover both, so a lane sustains one verdict every four cycles and two lanes give 500 verdicts per 1,000 cycles. The workload run of the testbench measures 595 with four-cycle returns. With seven-cycle returns the lane model of the reference model gives 301 to 335 verdicts per 1,000 cycles a lane at 12 contexts, against 271 to 298 at 10 and 222 to 246 at 8; the RTL has not yet been run with the spare stations in place.
+At the target mix a quarter of the descriptors go to range search. A full list takes up to five probes (3.25 reads a descriptor on average: one flow read, one host read and 1.25 range probes per descriptor at five probes per search), so one request slot a cycle gives a lane one verdict every 3.25 cycles at best. With four-edge returns, one decode stage, one compare and decision stage and one scheduling cycle, each dependent read occupies its context for seven cycles, so a descriptor stays in the lane for about 3.25 x 7 + 4 = 27 cycles including dispatch and the verdict queue. One verdict every four cycles then needs 27 / 4 = 6.8 contexts. With all three spare stations in use the stay grows to about 3.25 x 10 + 4 = 37 cycles and 9.2 contexts; refusals and waits for the slot add more. Twelve contexts cover both, so a lane sustains one verdict every four cycles and two lanes give 500 verdicts per 1,000 cycles. The workload run of the testbench measures 595 with four-cycle returns. With seven-cycle returns the lane model of the reference model gives 301 to 335 verdicts per 1,000 cycles a lane at 12 contexts, against 271 to 298 at 10 and 222 to 246 at 8.
+
+The top-level parameter ``RETURN_STATIONS`` adds that many spare stations behind the bank return register of every bank and lengthens the return wait of every requester by the same count, so the request slots are unchanged. It is 0 in the build, and the netlist is then the same as without it. With ``RETURN_STATIONS`` set to 3 every read returns at edge 7, and the workload run of the testbench measures 582 verdicts per 1,000 cycles (2,331 verdicts in its window of 4,000 cycles) with the scoreboard passing. The ``workload-7`` target builds and runs this case and also checks that every return arrives seven edges after its request. The figure is 291 a lane, slightly below the 301 to 335 that the lane model of the reference model gives a lane at 12 contexts, and 13 below the 595 measured with four-cycle returns. Both figures are above the 500 that the interface requires.
 
 Clocks and resets
 -----------------
@@ -309,6 +311,8 @@ The RTL was frozen at the sources of commit 89fa757. That netlist (57,254 cells,
      - reason
    * - The constant bit 0 of the round-robin mask and the copy of ``s1_below_hi[0]`` in ``s1_above_lo`` are removed. The table clear is registered once in the learn unit instead of in each bank.
      - The sign-off comparison with the RTL on the layout of run route-02 found 378 RTL registers with no partner, because synthesis had removed or merged these flops.
+   * - A top-level parameter ``RETURN_STATIONS``, 0 in the build, adds spare stations behind every bank's return register and lengthens every requester's return wait by the same count. At 0 the synthesized netlist is unchanged (56,859 cells, 13,306 flops, 58 clock gates).
+     - Review case S3 was covered only by the reference model at seven-cycle reads, and the RTL had no way to run the workload with the spare stations in place.
 
 
 .. list-table::
