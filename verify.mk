@@ -123,7 +123,9 @@ ci:
 	$(MAKE) xcheck-bad
 	$(MAKE) ci-flow
 	$(MAKE) early
-	@echo "ci: 6 passed, 0 failed"
+	$(MAKE) workload-7
+	$(MAKE) workload-7-bad
+	@echo "ci: 8 passed, 0 failed"
 
 # share of SLVT cells on the final database
 SLVT_DB ?= $(BUILD_BACKEND)/eco.odb
