@@ -160,41 +160,52 @@ foreach inst [$block getInsts] {
   dict lappend rows [[$inst getBBox] yMin] $inst
 }
 set touching [expr {[$block getDbUnitsPerMicron] / 10}]
-set touched {}
-foreach inst $changed {
+proc neighbour_nets {inst} {
+  global rows touching
   set box [$inst getBBox]
-  set neighbours [list $inst]
+  set cells [list $inst]
   if {[dict exists $rows [$box yMin]]} {
     foreach other [dict get $rows [$box yMin]] {
       set other_box [$other getBBox]
       if {[$other_box xMax] >= [$box xMin] - $touching && [$other_box xMin] <= [$box xMax] + $touching} {
-        lappend neighbours $other
+        lappend cells $other
       }
     }
   }
-  foreach cell $neighbours {
+  set nets {}
+  foreach cell $cells {
     foreach iterm [$cell getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+        lappend nets $net
       }
     }
   }
+  return $nets
 }
-set rerouted 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+proc unroute {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
   }
+  return $count
 }
+set touched {}
+foreach inst $changed {
+  lappend touched {*}[neighbour_nets $inst]
+}
+set rerouted [unroute [lsort -unique $touched]]
 puts "nets rerouted: $rerouted of [llength [$block getNets]]"
 global_route -end_incremental -allow_congestion -congestion_report_file $backend/eco_congestion.rpt
 write_db $backend/eco_global_route.odb
 
 # detailed route
-# The router stops (DRT-1231) when an untouched net has lost its pin access next to a new cell. That net loses its
-# wires as well and the route runs again, up to three times. The router prints its marker count after each pass.
+# The router stops (DRT-1231) when a pin has lost its access next to a new cell. The nets of that pin's cell and of
+# the cells abutting it lose their wires as well, since their wires can block the access, and the route runs again,
+# up to three times. The router prints its marker count after each pass.
 proc route {} {
   global backend
   utl::teeStringBegin
@@ -207,8 +218,8 @@ proc route {} {
   foreach line [split $route_log \n] {
     if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
       set iterm [[ord::get_db_block] findITerm $pin_name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
+      if {$iterm ne "NULL"} {
+        lappend nets {*}[neighbour_nets [$iterm getInst]]
       }
     }
   }
@@ -221,12 +232,7 @@ set blocked {}
 for {set attempt 0} {$attempt < 4} {incr attempt} {
   set blocked [route]
   if {$blocked eq {} || $blocked eq "stopped"} break
-  foreach net $blocked {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "nets without pin access rerouted: [llength $blocked]"
+  puts "nets around pins without access rerouted: [unroute $blocked] of [llength $blocked]"
 }
 set markers [expr {$blocked eq {} ? [detailed_route_num_drvs] : -1}]
 puts "incremental detailed route markers: $markers"
@@ -235,13 +241,13 @@ puts "incremental detailed route markers: $markers"
 # An incremental route that stops or keeps markers gives way to a detailed route of every signal net on the
 # incremental guides, which converges as the routing stage does.
 if {$markers != 0} {
-  set rerouted 0
+  set signal_nets {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    if {![$net isSpecial]} {
+      lappend signal_nets $net
+    }
   }
-  puts "incremental route abandoned, nets rerouted: $rerouted"
+  puts "incremental route abandoned, nets rerouted: [unroute $signal_nets]"
   detailed_route -output_drc $backend/eco_drc.rpt -droute_end_iter 30 -verbose 1
   set markers [detailed_route_num_drvs]
 }
