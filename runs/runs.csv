@@ -21,3 +21,4 @@ signoff-03,aac7f4f,signoff,-23.3,-46.4,-20.4,0,44307,11338,73893,first make sign
 signoff-04,63eeb5a,signoff,14.2,0.0,5.7,0,43080,11026,68798,make signoff on the trunk layout with registers as written; slack; clocks; LVS; IR; rtl pass; SIGNOFF FAIL: routing and drc from minimum-area patches lost in the ECO stage; stale rtl/slack/clocks rows; open electrical (18 scan-enable slew pins); own clock-report 458.9/106.7 ps
 eco-03,none,eco,,,,,3509,,,incremental ECO on the routed database of signoff-04 with parasitics from a separate session (patches kept): 1549 cells; 1429 nets rerouted; 606 markers at 20% of the first pass (898004 in eco-02); 3895 then 1201 after two passes; two pin-access restarts (DRT-1231); stopped at the end of the session
 drc-01,none,drc,,,,,9,,,command DRC alone on the routing-stage database of signoff-04 with its 136799 patches: 9 markers in 20 of 256 windows (8390 in the same areas of signoff-04); each on the edge of its window; stopped after 20 windows; own check drc-markers clears them on the whole GDS
+eco-04,8d63f4f,eco,,,,,4090,,,committed incremental ECO stage on the routed database of signoff-04 (4 threads): 1552 cells; 3842 nets rerouted; passes 12870 -> 3604 and 13352 -> 4090; three pin-access stops on flop SE and D pins; stopped after 95 min for memory
