@@ -197,6 +197,18 @@ set touched {}
 foreach inst $changed {
   lappend touched {*}[neighbour_nets $inst]
 }
+
+# The nets of markers that the routing stage left are rerouted too, since an incremental route does not touch them.
+set marker_file [open $backend/route_drc.rpt]
+foreach line [split [read $marker_file] \n] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  foreach source $sources {
+    if {[regexp {^net:(.+)$} $source -> name] && [set net [$block findNet $name]] ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+close $marker_file
 set rerouted [unroute [lsort -unique $touched]]
 puts "nets rerouted: $rerouted of [llength [$block getNets]]"
 global_route -end_incremental -allow_congestion -congestion_report_file $backend/eco_congestion.rpt
