@@ -36,16 +36,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set_wire_rc -clock -layer M5
 
 # SRAM clock pins
-# They are taken off core_clk for the tree builder, which would otherwise put them on a tree of their own, and are hung on
-# the register tree afterwards.
+# They are taken off core_clk so that the builder of the mgmt_clk tree never sees them, and each is hung later on a
+# BUFx12f leaf of its own tap.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  dict set sram_clock_pins $inst [[$pin getNet] getName]
+  lappend sram_clock_pins $pin
   $pin disconnect
 }
-puts "SRAM clock pins held off the tree: [dict size $sram_clock_pins]"
+puts "SRAM clock pins held off the tree: [llength $sram_clock_pins]"
 
 # floorplan landmarks
 set dbu [$block getDbUnitsPerMicron]
@@ -65,7 +65,6 @@ foreach inst [$block getInsts] {
 set spine_x [expr {($west_edge + $east_edge) / 2}]
 set channel_y [expr {($macro_top + [[$block getCoreArea] yMax]) / 2}]
 
-# The hub sits on the spine halfway between the two row gaps.
 set row_edges {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -74,45 +73,81 @@ foreach inst [$block getInsts] {
   }
 }
 set row_edges [lsort -integer $row_edges]
-set hub_y [expr {([lindex $row_edges 1] + [lindex $row_edges end-1]) / 2}]
-
-# trunk
-# SLVT BUFx16f stages no more than 90 um apart, from the pin east along the channel above the top row, then down the
-# spine to the hub.
-set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-set clock_port [$block findBTerm core_clk]
-set port_net [$clock_port getNet]
-set port_box [$clock_port getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set stage_limit [expr {90 * $dbu}]
+set gap_ys {}
+for {set index 1} {$index < [llength $row_edges] - 1} {incr index 2} {
+  lappend gap_ys [expr {([lindex $row_edges $index] + [lindex $row_edges [expr {$index + 1}]]) / 2}]
+}
+set gap_ys [lsort -integer -decreasing $gap_ys]
+puts "spine at [format %.1f [expr {$spine_x / double($dbu)}]] um, row gaps at [lmap y $gap_ys {format %.1f [expr {$y / double($dbu)}]}] um"
 
 proc clock_buffer {master name x y input} {
   global block
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
+  if {$input ne ""} {
+    [$buffer findITerm A] connect $input
+  }
   set output [odb::dbNet_create $block clknet_[string range $name 7 end]]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   return $output
 }
 
-# A BUFx16f stage at SS with the Elmore delay of its wire on M5, in ps, for choosing where each tap's feed starts.
+# A point on a macro moves to the macro's nearer side.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc legal_point {x y} {
+  global macro_boxes dbu
+  foreach box $macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+      if {$x - $x_min < $x_max - $x} {
+        set x [expr {$x_min - 2 * $dbu}]
+      } else {
+        set x [expr {$x_max + 2 * $dbu}]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# A BUFx16f stage at SS driving its wire and the next stage, in ps, for choosing where each feed starts. The wire is
+# taken on M5, since the global route puts most of the trunk on M4 and M5.
 proc stage_delay {length} {
   global dbu
   set length [expr {$length / double($dbu)}]
-  return [expr {22.0 + 0.5 * 19.3e-3 * 0.1716 * $length * $length + 19.3e-3 * $length * 4.0}]
+  return [expr {22.0 + 0.5 * 19.3e-3 * 0.172 * $length * $length + 19.3e-3 * $length * 2.34}]
 }
+
+# trunk
+# SLVT BUFx16f stages at most 100 um apart, from the pin east along the channel above the top row to the spine, then
+# down the spine with a stage at each row gap. Every stage sits in the channel or in a row gap, so the feeds that leave
+# it run along the gap and drop into a column without crossing a macro.
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set clock_port [$block findBTerm core_clk]
+set port_net [$clock_port getNet]
+set port_box [$clock_port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set stage_limit [expr {100 * $dbu}]
 
 set points [list [list $port_x $channel_y]]
 set steps [expr {int(ceil(abs($spine_x - $port_x) / double($stage_limit)))}]
 for {set step 1} {$step <= $steps} {incr step} {
   lappend points [list [expr {$port_x + ($spine_x - $port_x) * $step / double($steps)}] $channel_y]
 }
-set steps [expr {int(ceil(abs($channel_y - $hub_y) / double($stage_limit)))}]
-for {set step 1} {$step <= $steps} {incr step} {
-  lappend points [list $spine_x [expr {$channel_y + ($hub_y - $channel_y) * $step / double($steps)}]]
+set from_y $channel_y
+foreach gap_y $gap_ys {
+  set steps [expr {int(ceil(abs($from_y - $gap_y) / double($stage_limit)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    lappend points [list $spine_x [expr {$from_y + ($gap_y - $from_y) * $step / double($steps)}]]
+  }
+  set from_y $gap_y
 }
 
 # The port's sinks are listed before the root buffer joins its net.
@@ -120,7 +155,7 @@ set sinks [$port_net getITerms]
 set net $port_net
 set stage 0
 set nodes {}
-set arrival 0.0
+set arrival 11.0
 set previous [lindex $points 0]
 foreach point $points {
   set arrival [expr {$arrival + [stage_delay [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]]}]
@@ -129,8 +164,7 @@ foreach point $points {
   set previous $point
   incr stage
 }
-set hub_net $net
-puts "trunk stages: $stage, hub at [format {%.1f %.1f} [expr {$spine_x / double($dbu)}] [expr {$hub_y / double($dbu)}]] um"
+puts "trunk stages: $stage"
 
 # clock gate clones
 # A gate's clock pin is a sink of its own, ahead of its registers by the gate and whatever tree lies below it. Each gate
@@ -238,42 +272,166 @@ foreach iterm $sinks {
 puts "clock gates: $gates, clones added: $clones"
 
 # taps
-# The sinks are split into groups of about 400, each on a tap at its middle. Each tap has a feed of its own from the
-# trunk stage that reaches it first by the stage model, taking the stage furthest along the trunk among those within
-# 8 ps of the first. A feed runs north or south to the tap's height and then east or west, with a repeater at most
-# every 110 um. A point that falls on a macro moves to the macro's nearer side.
-proc legal_point {x y} {
-  global block dbu
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-      if {$x - [$box xMin] < [$box xMax] - $x} {
-        set x [expr {[$box xMin] - 2 * $dbu}]
-      } else {
-        set x [expr {[$box xMax] + 2 * $dbu}]
-      }
-    }
-  }
-  return [list $x $y]
-}
-
-set leaf_pins {}
+# The sinks are split into groups of about 270 tap sinks (ungated registers, clone clock pins and SRAM clock pins), and a
+# group over 400 is split again, which keeps each tap within reach of one level below it.
+set tap_pins {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clkbuf_trunk_0"} continue
-  lappend leaf_pins $iterm
+  lappend tap_pins $iterm
 }
-set feed_limit [expr {110 * $dbu}]
-set tap_nets {}
-foreach group [group_points [pin_points $leaf_pins] [expr {int(round([llength $leaf_pins] / 400.0))}]] {
+lappend tap_pins {*}$sram_clock_pins
+set tap_groups {}
+foreach group [group_points [pin_points $tap_pins] [expr {int(round([llength $tap_pins] / 270.0))}]] {
   lassign $group center members
-  lassign [legal_point {*}$center] tap_x tap_y
+  if {[llength $members] <= 400} {
+    lappend tap_groups $group
+    continue
+  }
+  lappend tap_groups {*}[group_points [pin_points $members] [expr {int(ceil([llength $members] / 270.0))}]]
+}
+
+# tree below each tap
+# The builder gives a tap of 400 sinks several levels and buffers the clones' gated nets, so the levels are built
+# here: ungated registers in groups of about 20 on a BUFx12f leaf, each clone as a leaf of its own, each SRAM clock
+# pin on a named BUFx12f leaf beside it, and about 8 leaves on each level-1 BUFx16f. A tap of 12 leaves or fewer drives
+# them directly. Gated nets stay unbuffered.
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set leaf_size 20
+set level_size 8
+set taps {}
+set tap_sinks {}
+set group_sinks {}
+set tap_index 0
+foreach group $tap_groups {
+  lassign $group center members
+  set tap $tap_index
+  incr tap_index
+  set registers {}
+  set leaves {}
+  set srams 0
+  foreach iterm $members {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
+      lassign [legal_point $x $y] x y
+      set leaf_net [clock_buffer $leaf_master clkbuf_sram_$name $x $y ""]
+      $iterm connect $leaf_net
+      lappend leaves [list $x $y [[$block findInst clkbuf_sram_$name] findITerm A] [list "[$inst getName]/clk"]]
+      incr srams
+    } elseif {[string match ICG* [$master getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      $iterm disconnect
+      set pins {}
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend pins "[[$load getInst] getName]/CLK"
+        }
+      }
+      lappend leaves [list $x $y $iterm $pins]
+    } else {
+      lappend registers $iterm
+    }
+  }
+  set clones [expr {[llength $leaves] - $srams}]
+  set leaf_index 0
+  if {[llength $registers]} {
+    foreach cluster [group_points [pin_points $registers] [expr {int(ceil([llength $registers] / double($leaf_size)))}]] {
+      lassign $cluster leaf_center leaf_members
+      lassign [legal_point {*}$leaf_center] x y
+      set leaf_net [clock_buffer $leaf_master clkbuf_leaf_${tap}_$leaf_index $x $y ""]
+      set pins {}
+      foreach iterm $leaf_members {
+        $iterm disconnect
+        $iterm connect $leaf_net
+        lappend pins "[[$iterm getInst] getName]/CLK"
+      }
+      lappend leaves [list $x $y [[$block findInst clkbuf_leaf_${tap}_$leaf_index] findITerm A] $pins]
+      incr leaf_index
+    }
+  }
+  set tap_inputs {}
+  set groups {}
+  set sum_x 0.0
+  set sum_y 0.0
+  set all_pins {}
+  if {[llength $leaves] <= 12} {
+    foreach leaf $leaves {
+      lassign $leaf x y input pins
+      lappend tap_inputs $input
+      lappend all_pins {*}$pins
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $leaves]
+    dict set group_sinks clkbuf_tap_$tap $all_pins
+    lappend groups clkbuf_tap_$tap
+  } else {
+    set count 0
+    set lookup {}
+    foreach leaf $leaves {
+      dict set lookup [lindex $leaf 2] [lindex $leaf 3]
+    }
+    foreach cluster [group_points [lmap leaf $leaves {lrange $leaf 0 2}] [expr {int(ceil([llength $leaves] / double($level_size)))}]] {
+      lassign $cluster level_center level_members
+      lassign [legal_point {*}$level_center] x y
+      set name clkbuf_level_${tap}_$count
+      set level_net [clock_buffer $trunk_master $name $x $y ""]
+      set pins {}
+      foreach iterm $level_members {
+        $iterm connect $level_net
+        lappend pins {*}[dict get $lookup $iterm]
+      }
+      lappend tap_inputs [[$block findInst $name] findITerm A]
+      dict set group_sinks $name $pins
+      lappend groups $name
+      lappend all_pins {*}$pins
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  lassign [legal_point [expr {$sum_x / $count}] [expr {$sum_y / $count}]] tap_x tap_y
+  dict set tap_sinks clkbuf_tap_$tap $groups
+  lappend taps [list $tap $tap_x $tap_y $tap_inputs [llength $all_pins] $leaf_index $clones $srams \
+    [expr {[llength $leaves] <= 12 ? 0 : $count}]]
+}
+
+# feeds
+# Each tap has a feed of its own from the trunk stage that reaches it first by the stage model, taking the stage
+# furthest along the trunk among those within 8 ps of the first. A feed runs east or west along its stage's channel or
+# row gap, then north or south in the tap's column, with a BUFx16f repeater at most every 100 um. A feed starts with a
+# BUFx16f beside its trunk stage, so that a trunk net drives only the next stage and short stubs, unless it is the last
+# stage with a single feed.
+proc feed {tap from_x from_y to_x to_y net} {
+  global trunk_master stage_limit
+  set rise [expr {abs($to_y - $from_y)}]
+  set run [expr {abs($to_x - $from_x)}]
+  set length [expr {$rise + $run}]
+  set steps [expr {int(ceil($length / double($stage_limit)))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set along [expr {$length * $step / double($steps)}]
+    if {$along <= $run} {
+      set point [list [expr {$from_x + ($to_x > $from_x ? $along : -$along)}] $from_y]
+    } else {
+      set point [list $to_x [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $run)}]]
+    }
+    set net [clock_buffer $trunk_master clkbuf_feed_${tap}_$step {*}[legal_point {*}$point] $net]
+  }
+  return [list $net [expr {max(0, $steps - 1)}]]
+}
+
+set sources {}
+set feeds_at {}
+foreach entry $taps {
+  lassign $entry tap tap_x tap_y
   set estimates {}
   foreach node $nodes {
     lassign $node node_net node_x node_y node_arrival
     set length [expr {abs($tap_x - $node_x) + abs($tap_y - $node_y)}]
-    set segments [expr {max(1, int(ceil($length / double($feed_limit))))}]
-    lappend estimates [expr {$node_arrival + 22.0 + $segments * [stage_delay [expr {$length / $segments}]]}]
+    set segments [expr {max(1, int(ceil($length / double($stage_limit))))}]
+    lappend estimates [expr {$node_arrival + $segments * [stage_delay [expr {$length / $segments}]]}]
   }
   set earliest [tcl::mathfunc::min {*}$estimates]
   foreach node $nodes estimate $estimates {
@@ -282,34 +440,33 @@ foreach group [group_points [pin_points $leaf_pins] [expr {int(round([llength $l
       set best_arrival $estimate
     }
   }
+  dict set sources $tap [list $source $best_arrival]
+  dict incr feeds_at [[lindex $source 0] getName]
+}
+
+set tap_nets {}
+foreach entry $taps {
+  lassign $entry tap tap_x tap_y tap_inputs sink_count leaf_count clones srams level_count
+  lassign [dict get $sources $tap] source best_arrival
   lassign $source net source_x source_y
-  set tap [llength $tap_nets]
-  set net [clock_buffer $trunk_master clkbuf_feed_${tap}_0 $source_x $source_y $net]
-  set rise [expr {abs($tap_y - $source_y)}]
-  set length [expr {$rise + abs($tap_x - $source_x)}]
-  set repeaters [expr {int(ceil($length / double($feed_limit))) - 1}]
-  for {set step 1} {$step <= $repeaters} {incr step} {
-    set along [expr {$length * $step / double($repeaters + 1)}]
-    if {$along <= $rise} {
-      set point [list $source_x [expr {$source_y + ($tap_y > $source_y ? $along : -$along)}]]
-    } else {
-      set point [list [expr {$source_x + ($tap_x > $source_x ? 1 : -1) * ($along - $rise)}] $tap_y]
-    }
-    set net [clock_buffer $trunk_master clkbuf_feed_${tap}_$step {*}[legal_point {*}$point] $net]
+  set source_name [$net getName]
+  if {[$net getName] ne [[lindex $nodes end 0] getName] || [dict get $feeds_at [$net getName]] > 1} {
+    set net [clock_buffer $trunk_master clkbuf_feed_${tap}_0 $source_x $source_y $net]
   }
+  lassign [feed $tap $source_x $source_y $tap_x $tap_y $net] net repeaters
   set tap_net [clock_buffer $trunk_master clkbuf_tap_$tap $tap_x $tap_y $net]
-  foreach iterm $members {
-    $iterm disconnect
+  foreach iterm $tap_inputs {
     $iterm connect $tap_net
   }
   lappend tap_nets [$tap_net getName]
-  puts [format "tap %2d: %3d sinks at %.0f %.0f um, fed from %s, estimate %.0f ps" $tap [llength $members] \
-    [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}] [[lindex $source 0] getName] $best_arrival]
+  puts [format "tap %2d: %4d sinks, %3d register leaves, %3d clones, %d SRAMs, %2d level-1 buffers, at %.0f %.0f um, fed from %s with %d repeaters, estimate %.0f ps" \
+    $tap $sink_count $leaf_count $clones $srams $level_count [expr {$tap_x / double($dbu)}] \
+    [expr {$tap_y / double($dbu)}] $source_name $repeaters $best_arrival]
 }
 
-# tree
+# mgmt_clk tree
 clock_tree_synthesis \
-  -clk_nets [join [concat $tap_nets mgmt_clk]] \
+  -clk_nets mgmt_clk \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable \
@@ -317,33 +474,71 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -apply_ndr none
 set_propagated_clock [all_clocks]
-repair_clock_nets
+detailed_placement
 
-# SRAM clock pins onto the register tree
-# Each SRAM gets a strong buffer on a net of the ungated core_clk tree, which drives the wire to a small buffer beside the
-# SRAM's 25 fF clock pin. The nearest leaf is no tap for the outer columns, whose SRAMs lie 130 to 180 um from any
-# ungated register, so the tap is chosen by its arrival: the tap's arrival, the two buffers and the wire (Elmore, M5)
-# should match the mean arrival at the leaves. A tap takes at most two SRAMs. The two buffers are counted at 70 ps,
-# which allows for the load that the SRAM's own buffer adds to its tap.
-proc ungated {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver ""
+# trunk rule
+# The extraction rules credit no wider wire on M6 and M7 (a 100 um M6 wire reads 11.9 ohm/um at 0.032 and at 0.16 um
+# width), so trunk and feed nets keep the minimum width and take double spacing against coupling.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[string match clknet_trunk_* [$net getName]] || [string match clknet_feed_* [$net getName]]} {
+    $net setNonDefaultRule $trunk_rule
+    lappend trunk_nets $net
+  }
+}
+puts "trunk and feed nets: [llength $trunk_nets]"
+
+# parasitics of the tree as routed
+# Balancing reads the clock nets from a global route of the core_clk tree alone, so that each net is timed on the
+# layers that the router gives it rather than on one layer's estimate.
+proc core_clock_nets {} {
+  global port_net
+  set found {}
+  set nets [list $port_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
   }
-  return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
+  return $found
+}
+
+# The router keeps its list of nets to route between calls, so each net joins it once, and a delay stage taken out is
+# only disconnected until the last route.
+set routed_names {}
+proc route_clock {} {
+  global routed_names
+  foreach net [core_clock_nets] {
+    if {![dict exists $routed_names [$net getName]]} {
+      dict set routed_names [$net getName] 1
+      grt::add_net_to_route $net
+    }
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  sta::worst_slack_cmd max
 }
 
 proc slow_arrival {pin_name} {
   set arrival 0.0
-  set paths [[lindex [[sta::find_pin $pin_name] vertices] 0] path_iterator rise max]
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return $arrival
+  }
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
     if {[regexp {^\S+ slow \S+ core_clk \^ \(clock prop} [$path tag]]} {
@@ -354,185 +549,150 @@ proc slow_arrival {pin_name} {
   return $arrival
 }
 
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+# latest and earliest arrival at SS of each group of sinks below a level-1 buffer, or below a tap without one
+proc group_arrivals {} {
+  global group_sinks
+  set arrivals {}
+  dict for {name pins} $group_sinks {
+    set latest 0.0
+    set earliest 1e9
+    foreach pin $pins {
+      set time [slow_arrival $pin]
+      set latest [expr {max($latest, $time)}]
+      set earliest [expr {min($earliest, $time)}]
+    }
+    dict set arrivals $name [list $latest $earliest]
+  }
+  return $arrivals
+}
+
+proc report_taps {label arrivals} {
+  global tap_sinks
+  set lines {}
+  set all_latest 0.0
+  set all_earliest 1e9
+  set tap_latests {}
+  dict for {tap groups} $tap_sinks {
+    set latest 0.0
+    set earliest 1e9
+    foreach group $groups {
+      lassign [dict get $arrivals $group] group_latest group_earliest
+      set latest [expr {max($latest, $group_latest)}]
+      set earliest [expr {min($earliest, $group_earliest)}]
+    }
+    lappend tap_latests $latest
+    lappend lines [format "%.0f/%.0f" $latest [expr {$latest - $earliest}]]
+    set all_latest [expr {max($all_latest, $latest)}]
+    set all_earliest [expr {min($all_earliest, $earliest)}]
+  }
+  puts [format "%s: tap latest/spread at SS %s" $label [join $lines]]
+  puts [format "%s: spread of tap latest %.1f ps, sinks %.1f to %.1f ps" $label \
+    [expr {$all_latest - [tcl::mathfunc::min {*}$tap_latests]}] $all_earliest $all_latest]
+  return $all_latest
+}
+
+# Delay stages go in front of a tap or level-1 buffer, or come out from there.
+set delay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set delay_index 0
+set removed {}
+proc adjust_stages {inst_name count} {
+  global block delay_master delay_index removed
+  set inst [$block findInst $inst_name]
+  set changed 0
+  for {} {$count > 0} {incr count -1} {
+    set input [$inst findITerm A]
+    lassign [$input getAvgXY] found x y
+    set delayed [clock_buffer $delay_master clkbuf_delay_$delay_index $x $y [$input getNet]]
+    $input disconnect
+    $input connect $delayed
+    incr delay_index
+    incr changed
+  }
+  for {} {$count < 0} {incr count} {
+    set input [$inst findITerm A]
+    set stage_inst [[[$input getNet] getFirstOutput] getInst]
+    if {![string match clkbuf_delay_* [$stage_inst getName]]} break
+    set feed_net [[$stage_inst findITerm A] getNet]
+    set stage_net [$input getNet]
+    $input disconnect
+    [$stage_inst findITerm A] disconnect
+    [$stage_inst findITerm Y] disconnect
+    lappend removed [list $stage_inst $stage_net]
+    $input connect $feed_net
+    incr changed
+  }
+  return $changed
+}
 
 # tap balance
-# The builder balances each tap's tree on its own, and the feeds differ in length. A tap whose latest register is more
-# than 10 ps ahead of the latest in the block, at SS, gets BUFx6f stages in front of it, about one for each 14 ps. The
-# target stays at the first pass's latest, so that an overshoot does not raise it.
-proc tap_arrival {tap_net} {
-  set latest 0.0
-  set nets [list $tap_net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match ICG* $master]} {
-        set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-        set latest [expr {max($latest, [slow_arrival [$inst getName]/CLK])}]
-      }
+# Every group of sinks is brought up to the latest group's arrival with SLVT BUFx6f delay stages of about 14 ps at SS
+# each, rounded to the nearest stage: first in front of the tap buffer, by the deficit of the tap's latest group, then in
+# front of each level-1 buffer by what remains. One trim pass follows on a fresh route of the tree, which adds or
+# removes stages by the same rule against the first pass's latest.
+set delay_stage 14.0
+route_clock
+set arrivals [group_arrivals]
+set target [report_taps "before balancing" $arrivals]
+foreach pass {balance trim} {
+  set changed 0
+  dict for {tap groups} $tap_sinks {
+    set latest 0.0
+    foreach group $groups {
+      set latest [expr {max($latest, [lindex [dict get $arrivals $group] 0])}]
+    }
+    set count [expr {int(round(($target - $latest) / $delay_stage))}]
+    incr changed [adjust_stages $tap $count]
+    if {[llength $groups] == 1 && [lindex $groups 0] eq $tap} continue
+    foreach group $groups {
+      set remaining [expr {$target - [lindex [dict get $arrivals $group] 0] - $count * $delay_stage}]
+      incr changed [adjust_stages $group [expr {int(round($remaining / $delay_stage))}]]
     }
   }
-  return $latest
+  if {$changed == 0} break
+  detailed_placement
+  route_clock
+  set arrivals [group_arrivals]
+  report_taps "after $pass" $arrivals
+}
+foreach entry $removed {
+  lassign $entry inst net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "delay stages: [expr {$delay_index - [llength $removed]}], taken out in the trim: [llength $removed]"
+
+# per-layer use of the trunk and feed nets in the global route
+set layer_lengths {}
+foreach net $trunk_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict incr layer_lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+  }
+}
+puts "trunk and feed guides by layer (um): [join [lmap {layer length} $layer_lengths {format %s:%.0f $layer [expr {$length / double($dbu)}]}]]"
+
+# SRAM clock pins against their taps
+dict for {tap groups} $tap_sinks {
+  foreach group $groups {
+    foreach pin [dict get $group_sinks $group] {
+      if {![string match */clk $pin]} continue
+      puts [format "SRAM %-45s below %-18s %.1f ps, group latest %.1f ps" $pin $group [slow_arrival $pin] \
+        [lindex [dict get $arrivals $group] 0]]
+    }
+  }
 }
 
-set delay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
-set delay_count 0
-for {set pass 0} {$pass < 6} {incr pass} {
-  set arrivals {}
-  foreach name $tap_nets {
-    dict set arrivals $name [tap_arrival [$block findNet $name]]
-  }
-  if {$pass == 0} {
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  }
-  puts [format "tap arrivals at SS: %s" [join [lmap value [dict values $arrivals] {format %.0f $value}]]]
-  set inserted 0
-  dict for {name arrival} $arrivals {
-    if {$latest - $arrival <= 10.0} continue
-    set tap_net [$block findNet $name]
-    foreach iterm [$tap_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set tap [$iterm getInst]
-      }
-    }
-    for {set count [expr {max(1, int(($latest - $arrival - 5.0) / 14.0))}]} {$count > 0} {incr count -1} {
-      set input [$tap findITerm A]
-      lassign [$input getAvgXY] found x y
-      set delayed [clock_buffer $delay_master clkbuf_[string range $name 7 end]_delay_$delay_count $x $y [$input getNet]]
-      $input disconnect
-      $input connect $delayed
-      incr delay_count
-      incr inserted
-    }
-  }
-  if {$inserted == 0} break
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-}
-puts "tap delay buffers: $delay_count"
-
-# early clock gates
-# The builder gives the gates on a tap a shallower tree than the registers. A gate more than 70 ps ahead of the latest
-# register gets BUFx6f stages in front of its clock pin, as long as its own registers stay ahead of the latest.
-set gate_delays 0
+# The trunk, feeds, tap buffers and delay stages keep their size and rule through repair.
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  set gate_arrival [slow_arrival [$inst getName]/CLK]
-  set registers_arrival 0.0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set registers_arrival [expr {max($registers_arrival, [slow_arrival [[$iterm getInst] getName]/CLK])}]
-    }
-  }
-  set count [expr {min(int(ceil(($latest - 70.0 - $gate_arrival) / 14.0)), int(($latest - $registers_arrival) / 14.0))}]
-  for {} {$count > 0} {incr count -1} {
-    lassign [$clock_pin getAvgXY] found x y
-    set delayed [clock_buffer $delay_master clkbuf_gate_delay_$gate_delays $x $y [$clock_pin getNet]]
-    $clock_pin disconnect
-    $clock_pin connect $delayed
-    incr gate_delays
+  if {[regexp {^clkbuf_(trunk|feed|tap|delay)_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
   }
 }
-puts "gate delay buffers: $gate_delays"
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-
-set taps {}
-set leaf_total 0.0
-set leaf_count 0
-foreach inst [$block getInsts] {
-  if {![string match BUF*_SL [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || ![ungated $net]} continue
-  set arrival [slow_arrival [$inst getName]/Y]
-  set points {}
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $x $y]
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
-      set leaf 1
-    }
-  }
-  if {$leaf} {
-    set leaf_total [expr {$leaf_total + $arrival}]
-    incr leaf_count
-  }
-  lappend taps [list $net $arrival $points]
-}
-set target [expr {$leaf_total / $leaf_count}]
-puts [format "ungated tree nets: %d, mean leaf arrival at SS %.1f ps" [llength $taps] $target]
-
-set wire_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set pin_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set buffer_delay 70.0
-set elmore [expr {0.5 * 19.3 * 0.1716 * 1e-3}]
-set sram_count {}
-dict for {sram original} $sram_clock_pins {
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_error 1e12
-  foreach tap $taps {
-    lassign $tap net arrival points
-    if {[dict exists $sram_count $net] && [dict get $sram_count $net] >= 2} continue
-    set distance 1e12
-    foreach point $points {
-      lassign $point x y
-      set here [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      if {$here < $distance} {
-        set distance $here
-        set place $point
-      }
-    }
-    set estimate [expr {$arrival + $buffer_delay + $elmore * $distance * $distance}]
-    set error [expr {abs($estimate - $target) + 0.05 * $distance}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best [list $net $place $distance $estimate]
-    }
-  }
-  lassign $best net place distance estimate
-  dict incr sram_count $net
-  set name [string map {\\ {} . _ [ _ ] _} [$sram getName]]
-  set wire [clock_buffer $wire_master clkbuf_sram_wire_$name {*}$place $net]
-  $pin connect [clock_buffer $pin_master clkbuf_sram_pin_$name $pin_x $pin_y $wire]
-  puts [format "%-45s %s -> %s, %.1f um, estimate %.1f ps" [$sram getName] $original [$net getName] $distance $estimate]
-}
-detailed_placement
-write_db $backend/cts_tree.odb
-
-# trunk rule
-# Nets that drive only tree buffers form the trunk, and take double width and spacing on the clock layers.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
-set trunk 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
-  set loads 0
-  set buffers 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    incr loads
-    if {[string match BUF*_SL [[[$iterm getInst] getMaster] getName]]} {
-      incr buffers
-    }
-  }
-  if {$loads && $loads == $buffers} {
-    $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
-    incr trunk
-  }
+  $net clearGuides
 }
-puts "trunk nets: $trunk"
+write_db $backend/cts_tree.odb
 
 # constraints after the tree
 # The port budgets count from the mean clock arrival, which exists only now.

@@ -68,8 +68,9 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 # repair on the global routes
 # Repair runs wherever slack is under the margins that sign-off's extraction needs, which has read hold up to 11.5 ps
 # worse than the flow (run eco-02). Slew is repaired with the scan enable free, setup in the functional mode, and hold
-# in the shift mode and then the functional mode, as sign-off checks both. The tree's non-default rules come off its
-# nets first, since repair on a routed clock net with a rule has stopped the global router (GRT-0183).
+# in the shift mode and then the functional mode, as sign-off checks both. The builder's non-default rules come off the
+# mgmt_clk tree first, since repair on a routed clock net with a rule has stopped the global router (GRT-0183). Trunk and
+# feed nets keep clock_trunk, because they are dont_touch and repair never reroutes them.
 set setup_margin 10
 set hold_margin 15
 
@@ -96,7 +97,10 @@ proc hold_slack {} {
 if {1e12 * [sta::worst_slack_cmd max] < $setup_margin || [hold_slack] < $hold_margin ||
     [slew_violations] > 0 || [sta::max_capacitance_violation_count] > 0} {
   foreach net [$block getNets] {
-    $net setNonDefaultRule NULL
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+      $net setNonDefaultRule NULL
+    }
   }
   global_route -start_incremental
   free_scan_enable
@@ -119,6 +123,45 @@ detailed_route -output_drc $backend/route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detailed route violations: $violations"
 write_db $backend/route.odb
+
+# trunk rule after routing
+# Every trunk and feed net must still carry clock_trunk and have wires. Its wire length by layer is listed.
+set trunk_nets 0
+set trunk_faults 0
+foreach net [$block getNets] {
+  if {![regexp {^clknet_(trunk|feed)_} [$net getName]]} continue
+  incr trunk_nets
+  set rule [$net getNonDefaultRule]
+  set wire [$net getWire]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk" || $wire eq "NULL"} {
+    puts "trunk net [$net getName] has lost its rule or its wires"
+    incr trunk_faults
+    continue
+  }
+  set lengths {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION || $opcode == $odb::dbWireDecoder_SHORT} {
+      set previous {}
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+      if {[llength $previous]} {
+        dict incr lengths [[$decoder getLayer] getName] \
+          [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      set previous {}
+    }
+  }
+  puts "trunk net [$net getName]: [join [lmap {layer length} $lengths {format %s:%.1f $layer [expr {$length / 1000.0}]}]] um"
+}
+puts "trunk nets: $trunk_nets, without clock_trunk or wires: $trunk_faults"
+if {$trunk_nets == 0 || $trunk_faults > 0} {
+  exit 1
+}
 
 # antennas
 # The kit's LEF has no antenna rules and no diode cell, so a violation stops the stage for an ECO instead of a repair here.

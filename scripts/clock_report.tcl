@@ -26,17 +26,31 @@ set block [ord::get_db_block]
 
 # parasitics
 # A routed database is extracted here. One that is only placed falls back to the placement estimate, which the report says.
+# CLOCK_PARASITICS=global_route asks for the estimate from the global route's guides instead, for a database that has
+# guides but no wires.
 set routed 0
+set guided 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     set routed 1
-    break
   }
+  if {!$guided && [llength [$net getGuides]]} {
+    set guided 1
+  }
+  if {$routed && $guided} break
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-if {$routed} {
+if {[info exists ::env(CLOCK_PARASITICS)] && $::env(CLOCK_PARASITICS) eq "global_route"} {
+  if {$routed || !$guided || ![grt::have_routes]} {
+    puts "FAIL CLOCK_PARASITICS=global_route needs a database with global-route guides and no wires"
+    exit 1
+  }
+  source $platform/setRC.tcl
+  estimate_parasitics -global_routing
+  puts "parasitics: global-route estimate from the guides"
+} elseif {$routed} {
   # The extraction is read back for each corner, since extract_parasitics alone does not annotate both.
   set spef [file rootname $::env(CLOCK_DB)]_clock.spef
   define_process_corner -ext_model_index 0 rc
