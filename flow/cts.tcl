@@ -117,12 +117,11 @@ proc legal_point {x y} {
   return [list $x $y]
 }
 
-# A BUFx16f stage at SS driving its wire and the next stage, in ps, for choosing where each feed starts. The wire is
-# taken on M5, since the global route puts most of the trunk on M4 and M5.
+# A BUFx16f stage at SS driving its wire on M6 or M7 and the next stage, in ps, for choosing where each feed starts.
 proc stage_delay {length} {
   global dbu
   set length [expr {$length / double($dbu)}]
-  return [expr {22.0 + 0.5 * 19.3e-3 * 0.172 * $length * $length + 19.3e-3 * $length * 2.34}]
+  return [expr {22.0 + 0.5 * 12.2e-3 * 0.165 * $length * $length + 12.2e-3 * $length * 2.34}]
 }
 
 # trunk
@@ -165,6 +164,37 @@ foreach point $points {
   incr stage
 }
 puts "trunk stages: $stage"
+
+# branches
+# At each row gap a branch runs east and west from the spine along the gap, with a stage at most every 100 um, to
+# 30 um inside the core edge. Stages that feed nothing are taken out once the feeds are chosen.
+set core [$block getCoreArea]
+set branch_chains {}
+foreach node $nodes {
+  lassign $node net x y arrival
+  set gap -1
+  foreach gap_y $gap_ys {
+    if {abs($y - $gap_y) < 1} {
+      set gap [lsearch -exact $gap_ys $gap_y]
+    }
+  }
+  if {$gap < 0} continue
+  foreach {side end_x} [list east [expr {[$core xMax] - 30 * $dbu}] west [expr {[$core xMin] + 30 * $dbu}]] {
+    set steps [expr {int(ceil(abs($end_x - $x) / double($stage_limit)))}]
+    set branch_net $net
+    set branch_arrival $arrival
+    set chain {}
+    for {set step 1} {$step <= $steps} {incr step} {
+      set point_x [expr {$x + ($end_x - $x) * $step / double($steps)}]
+      set branch_arrival [expr {$branch_arrival + [stage_delay [expr {abs($end_x - $x) / double($steps)}]]}]
+      set name clkbuf_branch_${gap}_${side}_$step
+      set branch_net [clock_buffer $trunk_master $name $point_x $y $branch_net]
+      lappend chain $name
+      lappend nodes [list $branch_net $point_x $y $branch_arrival]
+    }
+    lappend branch_chains $chain
+  }
+}
 
 # clock gate clones
 # A gate's clock pin is a sink of its own, ahead of its registers by the gate and whatever tree lies below it. Each gate
@@ -293,14 +323,15 @@ foreach group [group_points [pin_points $tap_pins] [expr {int(round([llength $ta
 # tree below each tap
 # The builder gives a tap of 400 sinks several levels and buffers the clones' gated nets, so the levels are built
 # here: ungated registers in groups of about 20 on a BUFx12f leaf, each clone as a leaf of its own, each SRAM clock
-# pin on a named BUFx12f leaf beside it, and about 8 leaves on each level-1 BUFx16f. A tap of 12 leaves or fewer drives
-# them directly. Gated nets stay unbuffered.
+# pin on a named BUFx12f leaf beside it, and about 8 leaves on each level-1 BUFx16f. A group of more than 64 leaves is
+# split into taps of its own, and a tap of 12 leaves or fewer drives them directly. Gated nets stay unbuffered.
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set leaf_size 20
 set level_size 8
 set taps {}
 set tap_sinks {}
 set group_sinks {}
+set tap_parts {}
 set tap_index 0
 foreach group $tap_groups {
   lassign $group center members
@@ -334,7 +365,6 @@ foreach group $tap_groups {
       lappend registers $iterm
     }
   }
-  set clones [expr {[llength $leaves] - $srams}]
   set leaf_index 0
   if {[llength $registers]} {
     foreach cluster [group_points [pin_points $registers] [expr {int(ceil([llength $registers] / double($leaf_size)))}]] {
@@ -351,11 +381,54 @@ foreach group $tap_groups {
       incr leaf_index
     }
   }
+  set parts [expr {int(ceil([llength $leaves] / 64.0))}]
+  if {$parts > 1} {
+    set lookup {}
+    foreach leaf $leaves {
+      dict set lookup [lindex $leaf 2] $leaf
+    }
+    foreach part [group_points [lmap leaf $leaves {lrange $leaf 0 2}] $parts] {
+      lappend tap_parts [lmap iterm [lindex $part 1] {dict get $lookup $iterm}]
+    }
+  } else {
+    lappend tap_parts $leaves
+  }
+}
+
+# level-1 buffers and tap buffer of each part
+# A part keeps about 8 leaves on each level-1 buffer, and a cluster of more than 10 is split again.
+proc level_groups {leaves} {
+  global level_size
+  set groups {}
+  foreach cluster [group_points [lmap leaf $leaves {lrange $leaf 0 2}] [expr {int(ceil([llength $leaves] / double($level_size)))}]] {
+    set members [lindex $cluster 1]
+    if {[llength $members] <= 10} {
+      lappend groups $members
+      continue
+    }
+    set lookup {}
+    foreach leaf $leaves {
+      dict set lookup [lindex $leaf 2] $leaf
+    }
+    foreach piece [group_points [lmap iterm $members {lrange [dict get $lookup $iterm] 0 2}] \
+      [expr {int(ceil([llength $members] / double($level_size)))}]] {
+      lappend groups [lindex $piece 1]
+    }
+  }
+  return $groups
+}
+
+set tap 0
+foreach leaves $tap_parts {
   set tap_inputs {}
   set groups {}
   set sum_x 0.0
   set sum_y 0.0
   set all_pins {}
+  set lookup {}
+  foreach leaf $leaves {
+    dict set lookup [lindex $leaf 2] $leaf
+  }
   if {[llength $leaves] <= 12} {
     foreach leaf $leaves {
       lassign $leaf x y input pins
@@ -367,21 +440,24 @@ foreach group $tap_groups {
     set count [llength $leaves]
     dict set group_sinks clkbuf_tap_$tap $all_pins
     lappend groups clkbuf_tap_$tap
+    set level_count 0
   } else {
     set count 0
-    set lookup {}
-    foreach leaf $leaves {
-      dict set lookup [lindex $leaf 2] [lindex $leaf 3]
-    }
-    foreach cluster [group_points [lmap leaf $leaves {lrange $leaf 0 2}] [expr {int(ceil([llength $leaves] / double($level_size)))}]] {
-      lassign $cluster level_center level_members
-      lassign [legal_point {*}$level_center] x y
+    foreach members [level_groups $leaves] {
+      set sum_member_x 0.0
+      set sum_member_y 0.0
+      foreach iterm $members {
+        lassign [dict get $lookup $iterm] x y
+        set sum_member_x [expr {$sum_member_x + $x}]
+        set sum_member_y [expr {$sum_member_y + $y}]
+      }
+      lassign [legal_point [expr {$sum_member_x / [llength $members]}] [expr {$sum_member_y / [llength $members]}]] x y
       set name clkbuf_level_${tap}_$count
       set level_net [clock_buffer $trunk_master $name $x $y ""]
       set pins {}
-      foreach iterm $level_members {
+      foreach iterm $members {
         $iterm connect $level_net
-        lappend pins {*}[dict get $lookup $iterm]
+        lappend pins {*}[lindex [dict get $lookup $iterm] 3]
       }
       lappend tap_inputs [[$block findInst $name] findITerm A]
       dict set group_sinks $name $pins
@@ -391,19 +467,21 @@ foreach group $tap_groups {
       set sum_y [expr {$sum_y + $y}]
       incr count
     }
+    set level_count $count
   }
   lassign [legal_point [expr {$sum_x / $count}] [expr {$sum_y / $count}]] tap_x tap_y
   dict set tap_sinks clkbuf_tap_$tap $groups
-  lappend taps [list $tap $tap_x $tap_y $tap_inputs [llength $all_pins] $leaf_index $clones $srams \
-    [expr {[llength $leaves] <= 12 ? 0 : $count}]]
+  set srams [llength [lsearch -all -glob $all_pins */clk]]
+  lappend taps [list $tap $tap_x $tap_y $tap_inputs [llength $all_pins] [llength $leaves] $srams $level_count]
+  incr tap
 }
 
 # feeds
-# Each tap has a feed of its own from the trunk stage that reaches it first by the stage model, taking the stage
-# furthest along the trunk among those within 8 ps of the first. A feed runs east or west along its stage's channel or
-# row gap, then north or south in the tap's column, with a BUFx16f repeater at most every 100 um. A feed starts with a
-# BUFx16f beside its trunk stage, so that a trunk net drives only the next stage and short stubs, unless it is the last
-# stage with a single feed.
+# Each tap has a feed of its own from the trunk or branch stage that reaches it first by the stage model, taking the
+# stage furthest along among those within 8 ps of the first, and counting 4 ps for each feed that a stage already has.
+# Taps are served from the farthest. A feed runs east or west along its stage's channel or row gap, then north or
+# south in the tap's column, with a BUFx16f repeater at most every 100 um. A stage with several feeds drives each
+# through a BUFx16f beside it, so that its net carries only short stubs besides the next stage.
 proc feed {tap from_x from_y to_x to_y net} {
   global trunk_master stage_limit
   set rise [expr {abs($to_y - $from_y)}]
@@ -422,17 +500,30 @@ proc feed {tap from_x from_y to_x to_y net} {
   return [list $net [expr {max(0, $steps - 1)}]]
 }
 
-set sources {}
-set feeds_at {}
-foreach entry $taps {
-  lassign $entry tap tap_x tap_y
+proc feed_estimates {tap_x tap_y} {
+  global nodes stage_limit feeds_at
   set estimates {}
   foreach node $nodes {
     lassign $node node_net node_x node_y node_arrival
     set length [expr {abs($tap_x - $node_x) + abs($tap_y - $node_y)}]
     set segments [expr {max(1, int(ceil($length / double($stage_limit))))}]
-    lappend estimates [expr {$node_arrival + $segments * [stage_delay [expr {$length / $segments}]]}]
+    set penalty [expr {[dict exists $feeds_at [$node_net getName]] ? 4.0 * [dict get $feeds_at [$node_net getName]] : 0.0}]
+    lappend estimates [expr {$node_arrival + $segments * [stage_delay [expr {$length / $segments}]] + $penalty}]
   }
+  return $estimates
+}
+
+set feeds_at {}
+set order {}
+foreach entry $taps {
+  lassign $entry tap tap_x tap_y
+  lappend order [list $tap [tcl::mathfunc::min {*}[feed_estimates $tap_x $tap_y]]]
+}
+set sources {}
+foreach item [lsort -real -decreasing -index 1 $order] {
+  set tap [lindex $item 0]
+  lassign [lindex $taps $tap] tap tap_x tap_y
+  set estimates [feed_estimates $tap_x $tap_y]
   set earliest [tcl::mathfunc::min {*}$estimates]
   foreach node $nodes estimate $estimates {
     if {$estimate <= $earliest + 8.0} {
@@ -444,13 +535,12 @@ foreach entry $taps {
   dict incr feeds_at [[lindex $source 0] getName]
 }
 
-set tap_nets {}
 foreach entry $taps {
-  lassign $entry tap tap_x tap_y tap_inputs sink_count leaf_count clones srams level_count
+  lassign $entry tap tap_x tap_y tap_inputs sink_count leaf_count srams level_count
   lassign [dict get $sources $tap] source best_arrival
   lassign $source net source_x source_y
   set source_name [$net getName]
-  if {[$net getName] ne [[lindex $nodes end 0] getName] || [dict get $feeds_at [$net getName]] > 1} {
+  if {[dict get $feeds_at $source_name] > 1} {
     set net [clock_buffer $trunk_master clkbuf_feed_${tap}_0 $source_x $source_y $net]
   }
   lassign [feed $tap $source_x $source_y $tap_x $tap_y $net] net repeaters
@@ -458,10 +548,19 @@ foreach entry $taps {
   foreach iterm $tap_inputs {
     $iterm connect $tap_net
   }
-  lappend tap_nets [$tap_net getName]
-  puts [format "tap %2d: %4d sinks, %3d register leaves, %3d clones, %d SRAMs, %2d level-1 buffers, at %.0f %.0f um, fed from %s with %d repeaters, estimate %.0f ps" \
-    $tap $sink_count $leaf_count $clones $srams $level_count [expr {$tap_x / double($dbu)}] \
-    [expr {$tap_y / double($dbu)}] $source_name $repeaters $best_arrival]
+  puts [format "tap %2d: %4d sinks, %3d leaves, %d SRAMs, %2d level-1 buffers, at %.0f %.0f um, fed from %s with %d repeaters, estimate %.0f ps" \
+    $tap $sink_count $leaf_count $srams $level_count [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}] \
+    $source_name $repeaters $best_arrival]
+}
+
+foreach chain $branch_chains {
+  foreach name [lreverse $chain] {
+    set inst [$block findInst $name]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1} break
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
 }
 
 # mgmt_clk tree
@@ -478,17 +577,19 @@ detailed_placement
 
 # trunk rule
 # The extraction rules credit no wider wire on M6 and M7 (a 100 um M6 wire reads 11.9 ohm/um at 0.032 and at 0.16 um
-# width), so trunk and feed nets keep the minimum width and take double spacing against coupling.
-create_ndr -name clock_trunk -spacing {M4:M7 *2}
+# width), so trunk, branch and feed nets keep the minimum width and take double spacing on M6 and M7. Their M4 and M5
+# spacing of 0.6 um costs more tracks than a global-routing cell holds, which keeps the global router off those layers
+# for these nets (it put most of them on M4 and M5 otherwise). Only the via landings at the buffer pins use M4 and M5.
+create_ndr -name clock_trunk -spacing {M4:M5 0.6 M6:M7 0.064}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets {}
 foreach net [$block getNets] {
-  if {[string match clknet_trunk_* [$net getName]] || [string match clknet_feed_* [$net getName]]} {
+  if {[regexp {^clknet_(trunk|branch|feed)_} [$net getName]]} {
     $net setNonDefaultRule $trunk_rule
     lappend trunk_nets $net
   }
 }
-puts "trunk and feed nets: [llength $trunk_nets]"
+puts "trunk, branch and feed nets: [llength $trunk_nets]"
 
 # parasitics of the tree as routed
 # Balancing reads the clock nets from a global route of the core_clk tree alone, so that each net is timed on the
@@ -669,7 +770,7 @@ foreach net $trunk_nets {
     dict incr layer_lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
   }
 }
-puts "trunk and feed guides by layer (um): [join [lmap {layer length} $layer_lengths {format %s:%.0f $layer [expr {$length / double($dbu)}]}]]"
+puts "trunk, branch and feed guides by layer (um): [join [lmap {layer length} $layer_lengths {format %s:%.0f $layer [expr {$length / double($dbu)}]}]]"
 
 # SRAM clock pins against their taps
 dict for {tap groups} $tap_sinks {
@@ -684,7 +785,7 @@ dict for {tap groups} $tap_sinks {
 
 # The trunk, feeds, tap buffers and delay stages keep their size and rule through repair.
 foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_(trunk|feed|tap|delay)_} [$inst getName]]} {
+  if {[regexp {^clkbuf_(trunk|branch|feed|tap|delay)_} [$inst getName]]} {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
   }

@@ -69,8 +69,8 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 # Repair runs wherever slack is under the margins that sign-off's extraction needs, which has read hold up to 11.5 ps
 # worse than the flow (run eco-02). Slew is repaired with the scan enable free, setup in the functional mode, and hold
 # in the shift mode and then the functional mode, as sign-off checks both. The builder's non-default rules come off the
-# mgmt_clk tree first, since repair on a routed clock net with a rule has stopped the global router (GRT-0183). Trunk and
-# feed nets keep clock_trunk, because they are dont_touch and repair never reroutes them.
+# mgmt_clk tree first, since repair on a routed clock net with a rule has stopped the global router (GRT-0183). Trunk,
+# branch and feed nets keep clock_trunk, because they are dont_touch and repair never reroutes them.
 set setup_margin 10
 set hold_margin 15
 
@@ -125,11 +125,11 @@ puts "detailed route violations: $violations"
 write_db $backend/route.odb
 
 # trunk rule after routing
-# Every trunk and feed net must still carry clock_trunk and have wires. Its wire length by layer is listed.
+# Every trunk, branch, splitter and feed net must still carry clock_trunk and have wires. Its wire length by layer is listed.
 set trunk_nets 0
 set trunk_faults 0
 foreach net [$block getNets] {
-  if {![regexp {^clknet_(trunk|feed)_} [$net getName]]} continue
+  if {![regexp {^clknet_(trunk|branch|split|feed)_} [$net getName]]} continue
   incr trunk_nets
   set rule [$net getNonDefaultRule]
   set wire [$net getWire]
