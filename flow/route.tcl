@@ -125,7 +125,8 @@ puts "detailed route violations: $violations"
 write_db $backend/route.odb
 
 # trunk rule after routing
-# Every trunk, branch, splitter and feed net must still carry clock_trunk and have wires. Its wire length by layer is listed.
+# Every trunk, branch, splitter and feed net must still carry clock_trunk and have wires. Its wire length by layer is
+# listed.
 set trunk_nets 0
 set trunk_faults 0
 foreach net [$block getNets] {
