@@ -361,13 +361,13 @@ The verdict output registers sit at the east end of their row gap, close to the 
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters on the north edge within 20 um of the northwest corner. Its farthest sinks, the bank logic of rb7 in the southeast quarter, are about 560 um of Manhattan distance from the pin. The trunk runs east on M6 in the channel above the top row to the spine, then south on M7 down the spine. At each row gap a branch leaves the spine east and west on M6 and drops on M7 into the pin channel of each column, where that column's taps sit. Trunk and branches are made of SLVT BUFx16f stages about 90 um apart (at most 100 um), and their nets have double width and spacing on M6 and M7 (rule ``clock_trunk``).
+``core_clk`` enters on the north edge within 20 um of the northwest corner. Its farthest sinks, the bank logic of rb7 in the southeast quarter, are about 560 um of Manhattan distance from the pin. The trunk runs east on M6 in the channel above the top row to the spine, then south on M7 down the spine. At each row gap a branch leaves the spine east and west on M6 and drops on M7 into the pin channel of each column, where that column's taps sit. Trunk and branches are made of SLVT BUFx16f stages at most 100 um apart. Their nets and the feeds take the rule ``clock_trunk``: minimum width and double spacing on M6 and M7, since the extraction credits no wider wire there, and 0.6 um of spacing on M4 and M5, which costs more tracks than a global-routing cell holds and so keeps the router on M6 and M7 except for the via landings at the buffer pins. A feed runs along its stage's channel or row gap to the nearest column that no macro covers, and down that column to its tap, with a repeater at most every 100 um. A stage with several feeds drives one splitter buffer, which drives the first buffer of each feed.
 
-Sequential sinks are split into 16 taps of about 400 tap sinks each (ungated registers, clock gate clones and SRAM clock pins). A tap in an outer column is fed from its row gap's branch, a tap on the spine from the nearest spine stage, and a tap under the top channel from the trunk. Below each tap the tree has one level of SLVT BUFx16f and then the leaf drivers, which are SLVT BUFx12f with about 20 registers each or gate clones. The tree builder makes it from the tap net with BUFx16f and BUFx12f as its only buffers and clusters of 20 sinks.
+Sequential sinks are split into taps of about 270 tap sinks (ungated registers, clock gate clones and SRAM clock pins), and a tap of more than 40 leaves is split again. Each tap is fed from the trunk or branch stage that reaches it first. Below each tap the tree has one level of SLVT BUFx16f, about 8 leaves on each, and then the leaf drivers, which are SLVT BUFx12f with about 20 registers each or gate clones. The stage builds these levels itself, because the tree builder gives a tap of this size several levels and buffers the clones' gated nets, and the builder makes only the mgmt_clk tree.
 
-Each of the 58 clock gates is an SLVT ICGx5, cloned once for about every 10 of its registers, and every clone shares the enable and test enable of its gate. A clone takes the place of a leaf buffer: its clock pin is moved onto the level-1 net that drives the leaf buffers around it, so gated and ungated registers sit at the same depth below the tap. Each SRAM clock pin is a sink of the tap that holds its own bank logic, and the builder's macro clustering gives it a leaf of its own, which is balanced with the registers of that tap. No buffer is added to an SRAM clock pin after balancing.
+Each of the 58 clock gates is an SLVT ICGx5, cloned once for about every 10 of its registers, and every clone shares the enable and test enable of its gate. A clone takes the place of a leaf buffer: its clock pin is moved onto the level-1 net that drives the leaf buffers around it, so gated and ungated registers sit at the same depth below the tap. Each SRAM clock pin is a sink of the tap nearest its pin and has a BUFx12f leaf of its own beside it under a level-1 buffer, balanced with the registers of that tap. No buffer is added to an SRAM clock pin after balancing.
 
-Taps are balanced only after the latest tap has met its budget. The arrival at SS of every tap's latest register is measured first, and a tap over the budget below is fixed at its feed, its position or its level sizes. Then every tap more than 10 ps ahead of the latest gets SLVT BUFx6f delay stages (about 14 ps each) in front of its tap buffer, up to that arrival and never beyond it.
+Taps are balanced only after the latest tap has been made as early as its feed allows. Arrivals are measured at SS on a global route of the core_clk tree alone, so that each net is timed on the layers the router gives it rather than on the placement estimate of clock wires (51 ohm/um), which delayed near taps far too much. Every group of sinks is then brought up to the latest group's arrival with SLVT BUFx6f delay stages of about 14 ps at SS, rounded to the nearest stage, first in front of the tap buffer and then in front of each level-1 buffer, and one trim pass follows on a fresh route of the tree. Trunk, branch, feed, tap and delay buffers and their nets are dont_touch, so repair keeps their sizes and the rule.
 
 Insertion delay is the latest rising arrival of ``core_clk`` at a sequential sink, and skew is the spread of these latest arrivals over the sequential sinks: the flip-flop clock pins and the SRAM clock pins. A clock gate's clock pin is a pin of the tree and not a sink. Its enable timing is judged by the clock-gating checks of the timing run, and each gate's lead over its own registers is reported beside the skew. The limits apply at SS, and the FF figures are reported beside them.
 
@@ -381,7 +381,7 @@ Insertion delay is the latest rising arrival of ``core_clk`` at a sequential sin
    * - skew
      - 80 ps
 
-The budget follows the path to rb7's bank logic. A trunk or branch stage is a BUFx16f SLVT that drives its wire and the next stage's input (2.34 fF). Its delay is the SS Liberty delay for that load plus the Elmore delay of the wire. The platform gives the layers below at minimum width. The budget halves the resistance for the double width and keeps the minimum-width capacitance, so a 100 um stage takes 32 ps on M6 and 30 ps on M7, against 50 ps on M5 at minimum width.
+The budget follows the path to rb7's bank logic. A trunk or branch stage is a BUFx16f SLVT that drives its wire and the next stage's input (2.34 fF). Its delay is the SS Liberty delay for that load plus the Elmore delay of the wire. The platform gives the layers below at minimum width. The table below was first drawn with half the resistance for a double width, so that a 100 um stage takes 32 ps on M6 and 30 ps on M7, against 50 ps on M5 at minimum width. The extraction credits no wider wire, so the trunk keeps the minimum width, and the three trunk and branch runs take about 35 ps more than the table.
 
 .. list-table::
    :header-rows: 1
@@ -441,9 +441,9 @@ Below the tap the budget takes six level-1 buffers on the tap buffer over about 
      -
      - 44.7 ps
 
-The margin covers tree wire beyond the reach assumed here. If the extraction does not credit the double width, the three trunk and branch runs take 35 ps more and the margin falls to 8 ps, so the width is checked in the routed database.
+Without the width credit the margin falls to about 8 ps. As built, a trunk stage that drives seven to ten feeds takes 34 to 47 ps, and the tap, level-1 and clone stages 95 to 110 ps together, so the tree misses the budget by about 50 ps at global route (run clock-03).
 
-The rule must survive repair. Trunk and branch nets and their buffers are marked dont_touch before repair, so that repair neither buffers nor resizes them, and the step that takes the rules off the clock nets before repair at global route leaves their rule in place. After detailed routing a check reads every trunk and branch net in the routed database and fails the stage unless the net carries ``clock_trunk`` and its wires on M6 and M7 have double width.
+The rule must survive repair. The step that takes the rules off the clock nets before repair at global route leaves ``clock_trunk`` in place. After detailed routing the routing stage lists every trunk, branch, splitter and feed net with its rule and its wire length on each layer, and the own check ``trunk-rule`` fails unless every one carries the rule and has wires.
 
 Power grid
 ~~~~~~~~~~
