@@ -56,7 +56,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - The farthest sinks are about 605 um of route from the northwest pin, which puts insertion at 349 to 379 ps with LVT buffers against the 350 ps limit.
      - medium
      - SLVT trunk and cluster buffers, and a 300 ps aim for the first tree.
-     - the insertion and skew check (``scripts/clock_report.tcl``); still open: the stock tree gives 511 ps at SS (run route-01b), and the SLVT trunk is not built yet
+     - own check ``clock-report``; still open: the SLVT trunk with the tree rebuilt to the budget gives 403.2 ps at SS at global route (run clock-03), against 458.9 ps routed in signoff-04 and 511 ps with the stock tree (run route-01b)
    * - R10
      - The range row written as {list, word index [3]} read as two bits and addressed four rows.
      - low
@@ -71,7 +71,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - Under a hand-built trunk the tree builder does not balance gated branches (a recorded ASAP7 case: 72 gates, 84 ps of skew against 25 ps with the stock tree).
      - medium
      - Each clock gate sits directly under one trunk tap, and its gated net is listed with the tap nets.
-     - the insertion and skew check over gated leaves; still open: 241 ps of skew with the stock tree (run route-01b)
+     - own check ``clock-report`` over flop and SRAM clock pins; gates are cloned and built as leaves by the stage itself, and skew is 39.7 ps at SS at global route (run clock-03), against 106.7 ps routed in signoff-04 and 241 ps with the stock tree (run route-01b)
    * - R13
      - A one-bit operation, the key, the modem index and 18 bits of lease data made 95 bits, so lease bit 95 was never read.
      - low
@@ -120,7 +120,7 @@ The clock tree as built (cloned clock gates, taps balanced to the latest, macro 
    * - C1
      - About 500 um of trunk and repeaters reach the tap of rb7. At 33 to 41 ps a 90 um SLVT stage, that is 185 to 228 ps to the tap, and the clone adds 28 to 33 ps, which leaves 89 to 137 ps under the tap against the 350 ps limit.
      - high
-     - None yet. The limit is missed (437 ps at SS in run cts-02). A per-tap latency budget, smaller far taps and the trunk on M6 and M7 are the next work.
+     - An insertion budget in the specification, the trunk on M6 and M7 under its own rule, row-gap branches and one level under each tap. The limit is still missed: 403.2 ps at SS at global route (run clock-03).
      - own check ``clock-report`` in ``make signoff``; listed in signoff/pending
    * - C2
      - A gated register's clock arrives one ICGx5 delay (27 to 33 ps at SS) after an ungated register on the same leaf net. If taps were matched at the tap net, register arrivals could differ by far more than 80 ps.
@@ -130,7 +130,7 @@ The clock tree as built (cloned clock gates, taps balanced to the latest, macro 
    * - C3
      - The macro clock pins are hung after balancing with a BUFx12f and a BUFx4 (61 to 68 ps at SS), so a macro pin can lead or trail the registers by more than the skew limit, and the lead eats into the station-to-macro setup.
      - high
-     - None yet beyond the choice of tap by estimated arrival. The macro pins are among the sinks that the skew figure counts, and the station-to-macro slack of each bank is reported by the latency check.
+     - Each SRAM clock pin has a BUFx12f leaf of its own under a level-1 buffer of its tap and is balanced with that tap's registers; it arrives 0 to 7.4 ps ahead of the latest sink of its level-1 group at the tree stage (run clock-03, attempt 3).
      - own checks ``clock-report`` and ``latency``
    * - C4
      - A shift from an ungated flop into a gated one on the same leaf captures 17 to 20 ps late at FF, and the hop fails hold by up to 5 ps.
