@@ -323,7 +323,7 @@ foreach group [group_points [pin_points $tap_pins] [expr {int(round([llength $ta
 # tree below each tap
 # The builder gives a tap of 400 sinks several levels and buffers the clones' gated nets, so the levels are built
 # here: ungated registers in groups of about 20 on a BUFx12f leaf, each clone as a leaf of its own, each SRAM clock
-# pin on a named BUFx12f leaf beside it, and about 8 leaves on each level-1 BUFx16f. A group of more than 40 leaves is
+# pin on a named BUFx12f leaf beside it, and about 8 leaves on each level-1 BUFx16f. A group of more than 64 leaves is
 # split into taps of its own, and a tap of 12 leaves or fewer drives them directly. Gated nets stay unbuffered.
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set leaf_size 20
@@ -381,7 +381,7 @@ foreach group $tap_groups {
       incr leaf_index
     }
   }
-  set parts [expr {int(ceil([llength $leaves] / 40.0))}]
+  set parts [expr {int(ceil([llength $leaves] / 64.0))}]
   if {$parts > 1} {
     set lookup {}
     foreach leaf $leaves {
@@ -478,64 +478,22 @@ foreach leaves $tap_parts {
 
 # feeds
 # Each tap has a feed of its own from the trunk or branch stage that reaches it first by the stage model, taking the
-# stage furthest along among those within 8 ps of the first. A stage that already has a feed counts 20 ps for the
-# buffer that a second feed adds, and 4 ps for each feed. Taps are served from the farthest. A feed runs east or west
-# along its stage's channel or row gap to the clear column nearest its tap (an x range that no macro covers at any
-# height), north or south in that column, and then to the tap, with a BUFx16f repeater at most every 100 um. A stage
-# with several feeds drives one BUFx16f beside it, which drives a BUFx16f at the start of each feed, so that the trunk
-# net carries one stub besides the next stage.
-set clear_columns {}
-set edges [lsort -real -index 0 $macro_boxes]
-set open_x [$core xMin]
-foreach box $edges {
-  lassign $box x_min y_min x_max y_max
-  if {$x_min > $open_x + 4 * $dbu} {
-    lappend clear_columns [list $open_x $x_min]
-  }
-  set open_x [expr {max($open_x, $x_max)}]
-}
-if {[$core xMax] > $open_x + 4 * $dbu} {
-  lappend clear_columns [list $open_x [$core xMax]]
-}
-proc drop_x {x} {
-  global clear_columns dbu
-  set best 1e12
-  set chosen $x
-  foreach column $clear_columns {
-    lassign $column low high
-    if {$x >= $low + 2 * $dbu && $x <= $high - 2 * $dbu} {
-      return $x
-    }
-    foreach edge [list [expr {$low + 2 * $dbu}] [expr {$high - 2 * $dbu}]] {
-      if {abs($edge - $x) < $best} {
-        set best [expr {abs($edge - $x)}]
-        set chosen $edge
-      }
-    }
-  }
-  return $chosen
-}
-
+# stage furthest along among those within 8 ps of the first, and counting 4 ps for each feed that a stage already has.
+# Taps are served from the farthest. A feed runs east or west along its stage's channel or row gap, then north or
+# south in the tap's column, with a BUFx16f repeater at most every 100 um. A stage with several feeds drives each
+# through a BUFx16f beside it, so that its net carries only short stubs besides the next stage.
 proc feed {tap from_x from_y to_x to_y net} {
   global trunk_master stage_limit
-  set column [drop_x $to_x]
-  set corners [list [list $from_x $from_y] [list $column $from_y] [list $column $to_y] [list $to_x $to_y]]
-  set length 0.0
-  foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
-    set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
-  }
+  set rise [expr {abs($to_y - $from_y)}]
+  set run [expr {abs($to_x - $from_x)}]
+  set length [expr {$rise + $run}]
   set steps [expr {int(ceil($length / double($stage_limit)))}]
   for {set step 1} {$step < $steps} {incr step} {
     set along [expr {$length * $step / double($steps)}]
-    foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
-      set leg [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
-      if {$along <= $leg} {
-        set fraction [expr {$leg > 0 ? $along / $leg : 0.0}]
-        set point [list [expr {[lindex $start 0] + ([lindex $end 0] - [lindex $start 0]) * $fraction}] \
-          [expr {[lindex $start 1] + ([lindex $end 1] - [lindex $start 1]) * $fraction}]]
-        break
-      }
-      set along [expr {$along - $leg}]
+    if {$along <= $run} {
+      set point [list [expr {$from_x + ($to_x > $from_x ? $along : -$along)}] $from_y]
+    } else {
+      set point [list $to_x [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $run)}]]
     }
     set net [clock_buffer $trunk_master clkbuf_feed_${tap}_$step {*}[legal_point {*}$point] $net]
   }
@@ -544,14 +502,12 @@ proc feed {tap from_x from_y to_x to_y net} {
 
 proc feed_estimates {tap_x tap_y} {
   global nodes stage_limit feeds_at
-  set column [drop_x $tap_x]
   set estimates {}
   foreach node $nodes {
     lassign $node node_net node_x node_y node_arrival
-    set length [expr {abs($column - $node_x) + abs($tap_y - $node_y) + abs($tap_x - $column)}]
+    set length [expr {abs($tap_x - $node_x) + abs($tap_y - $node_y)}]
     set segments [expr {max(1, int(ceil($length / double($stage_limit))))}]
-    set feeds [expr {[dict exists $feeds_at [$node_net getName]] ? [dict get $feeds_at [$node_net getName]] : 0}]
-    set penalty [expr {$feeds ? 20.0 + 4.0 * $feeds : 0.0}]
+    set penalty [expr {[dict exists $feeds_at [$node_net getName]] ? 4.0 * [dict get $feeds_at [$node_net getName]] : 0.0}]
     lappend estimates [expr {$node_arrival + $segments * [stage_delay [expr {$length / $segments}]] + $penalty}]
   }
   return $estimates
@@ -579,17 +535,13 @@ foreach item [lsort -real -decreasing -index 1 $order] {
   dict incr feeds_at [[lindex $source 0] getName]
 }
 
-set splitters {}
 foreach entry $taps {
   lassign $entry tap tap_x tap_y tap_inputs sink_count leaf_count srams level_count
   lassign [dict get $sources $tap] source best_arrival
   lassign $source net source_x source_y
   set source_name [$net getName]
   if {[dict get $feeds_at $source_name] > 1} {
-    if {![dict exists $splitters $source_name]} {
-      dict set splitters $source_name [clock_buffer $trunk_master clkbuf_split_[dict size $splitters] $source_x $source_y $net]
-    }
-    set net [clock_buffer $trunk_master clkbuf_feed_${tap}_0 $source_x $source_y [dict get $splitters $source_name]]
+    set net [clock_buffer $trunk_master clkbuf_feed_${tap}_0 $source_x $source_y $net]
   }
   lassign [feed $tap $source_x $source_y $tap_x $tap_y $net] net repeaters
   set tap_net [clock_buffer $trunk_master clkbuf_tap_$tap $tap_x $tap_y $net]
@@ -632,7 +584,7 @@ create_ndr -name clock_trunk -spacing {M4:M5 0.6 M6:M7 0.064}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets {}
 foreach net [$block getNets] {
-  if {[regexp {^clknet_(trunk|branch|split|feed)_} [$net getName]]} {
+  if {[regexp {^clknet_(trunk|branch|feed)_} [$net getName]]} {
     $net setNonDefaultRule $trunk_rule
     lappend trunk_nets $net
   }
@@ -833,7 +785,7 @@ dict for {tap groups} $tap_sinks {
 
 # The trunk, feeds, tap buffers and delay stages keep their size and rule through repair.
 foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_(trunk|branch|split|feed|tap|delay)_} [$inst getName]]} {
+  if {[regexp {^clkbuf_(trunk|branch|feed|tap|delay)_} [$inst getName]]} {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
   }

@@ -53,6 +53,11 @@ gate             clock gate clone (ICGx5)        0.8 + 35.9     453.2    clock g
 register         ``key[63]`` of lane 0            5.6            458.9    ``bank_data[152]`` of host bank 2          4.1            403.2
 ===============  ==============================  =============  =======  =========================================  =============  =======
 
+Attempt 3's global route did not finish. With the feeds gathered into the macro-free columns, the router kept
+congestion: after 75 minutes on four threads it had run its 30 extra iterations several times, each ending by
+dropping the rule on one more feed net (8 by then, against 3 in attempt 2, whose global route reached no overflow
+in 55 minutes on one thread). Attempt 2 is therefore the tree of the flow, and attempt 3 is kept only in this record.
+
 Skew is inside its limit at every stage judged. Insertion still misses by about 50 ps at global route, and the limit
 is set by the slowest taps before balancing (391 ps in attempt 2, 361 ps in attempt 3 on the tree's own route),
 since every other tap is delayed up to them:
