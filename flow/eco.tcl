@@ -151,6 +151,18 @@ foreach inst $locked {
 }
 puts "cells added or resized: [llength $changed]"
 
+# reroute
+# The default takes the wires off every signal net and routes them again on the incremental guides, which converges
+# as the routing stage does (run signoff-04). ECO_ROUTE=incremental reroutes only the touched nets instead. That route
+# has restarted on lost pin access three times on this block (runs eco-04 and signoff-05), and a full route started
+# in the same session after it stalled at 4,304 markers, so an incremental route that fails stops the stage, and the
+# stage is then run again with the default.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$route_mode ni {full incremental}} {
+  puts "ECO_ROUTE must be full or incremental, not $route_mode"
+  exit 1
+}
+
 # touched nets
 # A net loses its wires when a pin on it belongs to a new or resized cell, or to an unchanged cell that abuts one,
 # whose pin access the new neighbour can change. Every other net keeps its wires and the router's patches on them.
@@ -209,15 +221,23 @@ foreach line [split [read $marker_file] \n] {
   }
 }
 close $marker_file
+if {$route_mode eq "full"} {
+  set touched {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
 set rerouted [unroute [lsort -unique $touched]]
 puts "nets rerouted: $rerouted of [llength [$block getNets]]"
 global_route -end_incremental -allow_congestion -congestion_report_file $backend/eco_congestion.rpt
 write_db $backend/eco_global_route.odb
 
 # detailed route
-# The router stops (DRT-1231) when a pin has lost its access next to a new cell. The nets of that pin's cell and of
-# the cells abutting it lose their wires as well, since their wires can block the access, and the route runs again,
-# up to three times. The router prints its marker count after each pass.
+# The router stops (DRT-1231) when a pin has lost its access next to a new cell, which an incremental route meets.
+# The nets of that pin's cell and of the cells abutting it lose their wires as well, since their wires can block the
+# access, and the route runs again, up to three times. The router prints its marker count after each pass.
 proc route {} {
   global backend
   utl::teeStringBegin
@@ -246,23 +266,12 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
   if {$blocked eq {} || $blocked eq "stopped"} break
   puts "nets around pins without access rerouted: [unroute $blocked] of [llength $blocked]"
 }
-set markers [expr {$blocked eq {} ? [detailed_route_num_drvs] : -1}]
-puts "incremental detailed route markers: $markers"
-
-# full reroute
-# An incremental route that stops or keeps markers gives way to a detailed route of every signal net on the
-# incremental guides, which converges as the routing stage does.
-if {$markers != 0} {
-  set signal_nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      lappend signal_nets $net
-    }
-  }
-  puts "incremental route abandoned, nets rerouted: [unroute $signal_nets]"
-  detailed_route -output_drc $backend/eco_drc.rpt -droute_end_iter 30 -verbose 1
-  set markers [detailed_route_num_drvs]
+if {$blocked ne {}} {
+  puts "detailed route stopped on pin access: [llength $blocked] nets"
+  write_db $backend/eco_failed.odb
+  exit 1
 }
+set markers [detailed_route_num_drvs]
 puts "detailed route violations: $markers"
 if {$markers > 0} {
   write_db $backend/eco_failed.odb
