@@ -117,12 +117,13 @@ foreach inst [$block getInsts] {
 
 # repair
 # Slew is repaired with the scan enable free, so that its tree reaches every clock gate's and flop's test enable
-# within the limit. Setup is repaired in functional mode, and hold in the shift mode and then in functional mode, as
-# sign-off checks both.
+# within the limit. Its margin of 15% covers the full reroute that follows: after a repair with a 5% margin, the test
+# enables of two gates' clones read up to 333 ps against the limit of 320 ps (run signoff-06). Setup is repaired in
+# functional mode, and hold in the shift mode and then in functional mode, as sign-off checks both.
 remove_fillers
 global_route -start_incremental
 free_scan_enable
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 15 -cap_margin 5
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 set_case_analysis 1 [get_ports scan_en]

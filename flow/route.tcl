@@ -104,7 +104,7 @@ if {1e12 * [sta::worst_slack_cmd max] < $setup_margin || [hold_slack] < $hold_ma
   }
   global_route -start_incremental
   free_scan_enable
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin 15 -cap_margin 5
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   set_case_analysis 1 [get_ports scan_en]
