@@ -6,7 +6,7 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 4
 
 .PHONY: bench function model cases early ci xcheck xcheck-bad scan-shift scan-shift-bad latency latency-bad \
-	slvt-share slvt-share-bad signoff
+	slvt-share slvt-share-bad drc-markers signoff
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
@@ -105,6 +105,15 @@ slvt-share:
 slvt-share-bad:
 	! DB=$(SLVT_DB) SLVT_LIMIT_PCT=5 openroad -no_init -no_splash -exit scripts/slvt_share.tcl
 
+# markers of the failed DRC rules judged again on the whole GDS
+# The command's DRC windows hold only the shapes that touch each window, so a via at a window's edge is judged without
+# the patch or wire beyond it. Each marker is checked again with the kit's deck on a clip of the whole layout around it.
+DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+
+drc-markers:
+	taskset -c $(CPUS) $(PYTHON_EXE) scripts/drc_markers.py $(BUILD_BACKEND)/final.gds $(SIGNOFF_OUT)/sav $(DRC_DECK) \
+		$(SIGNOFF_OUT)/drc_markers.txt
+
 # whole sign-off
 # The flow is built from whatever the build folder lacks, then the command and the project's own checks run side by
 # side. A failure is open when signoff/pending lists it, and the target fails only on one that is not listed.
@@ -121,6 +130,8 @@ signoff: $(BUILD_BACKEND)/final.gds
 	  echo "$$check $$result" | tee -a $(SIGNOFF_OUT)/own.txt; \
 	done; \
 	wait $$command_pid; \
+	if $(MAKE) --no-print-directory drc-markers > $(SIGNOFF_OUT)/own/drc-markers.log 2>&1; then result=pass; else result=fail; fi; \
+	echo "drc-markers $$result" | tee -a $(SIGNOFF_OUT)/own.txt; \
 	verdict=$$(grep "^SIGNOFF " $(SIGNOFF_OUT)/sav.log | tail -1); \
 	echo "$${verdict:-SIGNOFF ERROR: no verdict in $(SIGNOFF_OUT)/sav.log}"; \
 	unlisted=0; \
