@@ -151,6 +151,18 @@ foreach inst $locked {
 }
 puts "cells added or resized: [llength $changed]"
 
+# reroute
+# The default takes the wires off every signal net and routes them again on the incremental guides, which converges
+# as the routing stage does (run signoff-04). ECO_ROUTE=incremental reroutes only the touched nets instead. That route
+# has restarted on lost pin access three times on this block (runs eco-04 and signoff-05), and a full route started
+# in the same session after it stalled at 4,304 markers, so an incremental route that fails stops the stage, and the
+# stage is then run again with the default.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+if {$route_mode ni {full incremental}} {
+  puts "ECO_ROUTE must be full or incremental, not $route_mode"
+  exit 1
+}
+
 # touched nets
 # A net loses its wires when a pin on it belongs to a new or resized cell, or to an unchanged cell that abuts one,
 # whose pin access the new neighbour can change. Every other net keeps its wires and the router's patches on them.
@@ -160,41 +172,72 @@ foreach inst [$block getInsts] {
   dict lappend rows [[$inst getBBox] yMin] $inst
 }
 set touching [expr {[$block getDbUnitsPerMicron] / 10}]
-set touched {}
-foreach inst $changed {
+proc neighbour_nets {inst} {
+  global rows touching
   set box [$inst getBBox]
-  set neighbours [list $inst]
+  set cells [list $inst]
   if {[dict exists $rows [$box yMin]]} {
     foreach other [dict get $rows [$box yMin]] {
       set other_box [$other getBBox]
       if {[$other_box xMax] >= [$box xMin] - $touching && [$other_box xMin] <= [$box xMax] + $touching} {
-        lappend neighbours $other
+        lappend cells $other
       }
     }
   }
-  foreach cell $neighbours {
+  set nets {}
+  foreach cell $cells {
     foreach iterm [$cell getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+        lappend nets $net
       }
     }
   }
+  return $nets
 }
-set rerouted 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+proc unroute {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+set touched {}
+foreach inst $changed {
+  lappend touched {*}[neighbour_nets $inst]
+}
+
+# The nets of markers that the routing stage left are rerouted too, since an incremental route does not touch them.
+set marker_file [open $backend/route_drc.rpt]
+foreach line [split [read $marker_file] \n] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  foreach source $sources {
+    if {[regexp {^net:(.+)$} $source -> name] && [set net [$block findNet $name]] ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
   }
 }
+close $marker_file
+if {$route_mode eq "full"} {
+  set touched {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+set rerouted [unroute [lsort -unique $touched]]
 puts "nets rerouted: $rerouted of [llength [$block getNets]]"
 global_route -end_incremental -allow_congestion -congestion_report_file $backend/eco_congestion.rpt
 write_db $backend/eco_global_route.odb
 
 # detailed route
-# The router stops (DRT-1231) when an untouched net has lost its pin access next to a new cell. That net loses its
-# wires as well and the route runs again, up to three times. The router prints its marker count after each pass.
+# The router stops (DRT-1231) when a pin has lost its access next to a new cell, which an incremental route meets.
+# The nets of that pin's cell and of the cells abutting it lose their wires as well, since their wires can block the
+# access, and the route runs again, up to three times. The router prints its marker count after each pass.
 proc route {} {
   global backend
   utl::teeStringBegin
@@ -207,8 +250,8 @@ proc route {} {
   foreach line [split $route_log \n] {
     if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
       set iterm [[ord::get_db_block] findITerm $pin_name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [$iterm getNet]
+      if {$iterm ne "NULL"} {
+        lappend nets {*}[neighbour_nets [$iterm getInst]]
       }
     }
   }
@@ -221,30 +264,14 @@ set blocked {}
 for {set attempt 0} {$attempt < 4} {incr attempt} {
   set blocked [route]
   if {$blocked eq {} || $blocked eq "stopped"} break
-  foreach net $blocked {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "nets without pin access rerouted: [llength $blocked]"
+  puts "nets around pins without access rerouted: [unroute $blocked] of [llength $blocked]"
 }
-set markers [expr {$blocked eq {} ? [detailed_route_num_drvs] : -1}]
-puts "incremental detailed route markers: $markers"
-
-# full reroute
-# An incremental route that stops or keeps markers gives way to a detailed route of every signal net on the
-# incremental guides, which converges as the routing stage does.
-if {$markers != 0} {
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  puts "incremental route abandoned, nets rerouted: $rerouted"
-  detailed_route -output_drc $backend/eco_drc.rpt -droute_end_iter 30 -verbose 1
-  set markers [detailed_route_num_drvs]
+if {$blocked ne {}} {
+  puts "detailed route stopped on pin access: [llength $blocked] nets"
+  write_db $backend/eco_failed.odb
+  exit 1
 }
+set markers [detailed_route_num_drvs]
 puts "detailed route violations: $markers"
 if {$markers > 0} {
   write_db $backend/eco_failed.odb
