@@ -51,7 +51,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - Read as a flop row in front of the macro, edge 2 added a cycle, 3,440 flops and short hold paths.
      - high as read
      - The macro's own input register is edge 2, and the arbiter drives the pins from the stations. About 1,100 hold buffers are budgeted for the macro inputs.
-     - cell count of the placed netlist (run flow-04); the per-bank latency check (run latency-01: four cycles, every stage with positive slack); hold at the fast corner is still open (-23.9 ps in signoff-02)
+     - cell count of the placed netlist (run flow-04); the per-bank latency check (four cycles for all 20 banks, every stage with positive slack on the extraction, run signoff-06); hold at FF met in both modes, worst +7.6 ps on a macro write-data pin (run signoff-06)
    * - R9
      - The farthest sinks are about 605 um of route from the northwest pin, which puts insertion at 349 to 379 ps with LVT buffers against the 350 ps limit.
      - medium
@@ -81,7 +81,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - Every macro input needs 50 ps of hold, and the 3,228 write-data pins are driven from the broadcast bus, which is short near the learn unit; the budget counted only the address and enable pins.
      - low
      - 1,000 to 3,000 hold buffers are budgeted, and the macro clock pins may be clocked up to 30 ps ahead of the register leaves. Lanes and the group table scale with the number of lanes.
-     - hold at the fast corner, still open (-23.9 ps in run signoff-02, on scan-in and macro address pins)
+     - hold at FF met in both modes on the sign-off extraction, worst +7.6 ps at ``wd_in[22]`` of range bank 5 (run signoff-06)
    * - S1
      - A lease add for a key already stored had no defined result. Read as a key-and-modem match, an add (K, M2) after (K, M1) filled the second entry and M1 kept passing; a late delete (K, M1) read as a key match removed M2's lease.
      - high
@@ -101,7 +101,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - The output budget counts clock insertion against the verdict outputs. A register at the spine leaves about 160 um of wire to the east edge, and with 300 to 350 ps of insertion only 30 to 80 ps remain for clock-to-output, the wire and OCV.
      - medium
      - The verdict output registers sit at the east end of their row gap, on that gap's clock branch, with a pipeline register from the spine in front of them.
-     - output timing after the stock tree passes in run signoff-02; to be repeated with the planned trunk
+     - output setup and hold pass with the trunk at every corner: output setup +46.4 ps at SS on ``verdict_data[26]`` (run signoff-06)
 
 Review of the clock tree change
 -------------------------------
