@@ -154,7 +154,8 @@ drc-markers:
 
 # whole sign-off
 # The flow is built from whatever the build folder lacks, then the command and the project's own checks run side by
-# side. A failure is open when signoff/pending lists it, and the target fails only on one that is not listed.
+# side. A failure is open when signoff/pending lists it, and the target fails only on one that is not listed; a listed
+# check that passes is printed as a stale row.
 OWN_CHECKS = scan-shift xcheck clock-report latency slvt-share check-floorplan trunk-rule
 SIGNOFF_FLAGS ?=
 
@@ -175,6 +176,9 @@ signoff: $(BUILD_BACKEND)/final.gds
 	unlisted=0; \
 	for check in $$(awk '$$2 == "fail" {print $$1}' $(SIGNOFF_OUT)/own.txt); do \
 	  if grep -q "^$$check " signoff/pending; then echo "$$check open"; else echo "$$check failed, not listed"; unlisted=1; fi; \
+	done; \
+	for check in $$(awk '$$2 == "pass" {print $$1}' $(SIGNOFF_OUT)/own.txt); do \
+	  if grep -q "^$$check " signoff/pending; then echo "$$check passed: its row in signoff/pending is stale"; fi; \
 	done; \
 	case "$$verdict" in \
 	  "SIGNOFF PASS"*) if grep -q " fail$$" $(SIGNOFF_OUT)/own.txt; then state=open; else state=pass; fi ;; \
