@@ -102,7 +102,10 @@ if {1e12 * [sta::worst_slack_cmd max] < $setup_margin || [hold_slack] < $hold_ma
       $net setNonDefaultRule NULL
     }
   }
-  global_route -start_incremental
+  # Congestion is allowed from the start of the incremental mode, since each global_route call sets it: in run signoff-07
+  # the router stopped with GRT-0232 after detailed placement and before the closing call (its report went to the first
+  # call's file), having taken the trunk rule off 29 feed nets at the top channel.
+  global_route -start_incremental -allow_congestion
   free_scan_enable
   repair_design -slew_margin 15 -cap_margin 5
   set_case_analysis 0 [get_ports scan_en]
@@ -112,7 +115,14 @@ if {1e12 * [sta::worst_slack_cmd max] < $setup_margin || [hold_slack] < $hold_ma
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $backend/route_congestion_repair.rpt
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -verbose -congestion_report_file $backend/route_congestion_repair.rpt
+  set route_log [utl::teeStringEnd]
+  if {[regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
+    puts "global route overflow after repair: $overflow"
+  } else {
+    puts "global route overflow after repair: no congestion report"
+  }
   estimate_parasitics -global_routing
   report_slack "after repair"
   write_db $backend/global_route.odb
