@@ -25,3 +25,4 @@ eco-04,8d63f4f,eco,,,,,4090,,,committed incremental ECO stage on the routed data
 clock-03,5b1bc4b,cts,,,,,,,,clock tree rebuilt to the budget in three attempts (attempt 2 kept; attempt 3 global route congested) on the signoff-04 placement: own levels under each tap; balancing on a global route of the tree; M6/M7 trunk rule; SS insertion/skew at the tree stage 428.1/53.4 then 423.7/52.2 then 390.3/44.2 ps; at global route 447.6/53.2 and 403.2/39.7 ps; not routed
 signoff-05,15e8732,signoff,,,,0,4298,,,closing make signoff from a clean checkout: stages through routing repeat signoff-04 exactly; ECO incremental route stopped four times on pin access (DRT-1231); in-session full reroute stalled at 4298 markers; stage failed; no GDS; command not run
 signoff-06,392ac51,signoff,12.0,0.0,7.6,0,0,11026,68801,closing run continued from the routing stage of signoff-05 with a full-reroute ECO in a fresh session: 0 router markers; routing; drc; lvs; slack; clocks; ir pass; SIGNOFF FAIL on electrical only (11 scan-enable pins of two gates clones over 320 ps at FF; 5 at SS); own clock-report 459.8/107.5 ps
+signoff-07,de568d9,signoff,,,,,,,,closing make signoff from a clean checkout with the rebuilt clock tree: global route overflow 0 in 26 min (trunk rule off 3 feeds); setup -51.8 ps SS at global route; repair stopped with GRT-0232 in an incremental update after taking the rule off 29 more trunk and feed nets; no GDS
