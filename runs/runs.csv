@@ -26,3 +26,4 @@ clock-03,5b1bc4b,cts,,,,,,,,clock tree rebuilt to the budget in three attempts (
 signoff-05,15e8732,signoff,,,,0,4298,,,closing make signoff from a clean checkout: stages through routing repeat signoff-04 exactly; ECO incremental route stopped four times on pin access (DRT-1231); in-session full reroute stalled at 4298 markers; stage failed; no GDS; command not run
 signoff-06,392ac51,signoff,12.0,0.0,7.6,0,0,11026,68801,closing run continued from the routing stage of signoff-05 with a full-reroute ECO in a fresh session: 0 router markers; routing; drc; lvs; slack; clocks; ir pass; SIGNOFF FAIL on electrical only (11 scan-enable pins of two gates clones over 320 ps at FF; 5 at SS); own clock-report 459.8/107.5 ps
 signoff-07,de568d9,signoff,,,,,,,,closing make signoff from a clean checkout with the rebuilt clock tree: global route overflow 0 in 26 min (trunk rule off 3 feeds); setup -51.8 ps SS at global route; repair stopped with GRT-0232 in an incremental update after taking the rule off 29 more trunk and feed nets; no GDS
+signoff-08,439e281,signoff,,,,,,,,closing make signoff from a clean checkout; stages through the clock tree and the first global route equal to signoff-07; repair with congestion allowed: slew 109 buffers; hold repair at about 4.4 s per buffer under persistent overflow at the top channel (trunk and feeds under the trunk rule); stopped by pid after 112 min; no GDS
