@@ -6,7 +6,7 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 4
 
 .PHONY: bench function model cases early ci xcheck xcheck-bad scan-shift scan-shift-bad latency latency-bad \
-	slvt-share slvt-share-bad trunk-rule drc-markers signoff workload-7 workload-7-bad
+	slvt-share slvt-share-bad drc-markers signoff workload-7 workload-7-bad
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
@@ -137,12 +137,6 @@ slvt-share:
 slvt-share-bad:
 	! DB=$(SLVT_DB) SLVT_LIMIT_PCT=5 openroad -no_init -no_splash -exit scripts/slvt_share.tcl
 
-# trunk, branch and feed nets with their rule and wires in the routed database, as the routing stage found them
-trunk-rule:
-	@test -f $(BUILD_BACKEND)/trunk_rule.txt || { echo "FAIL no $(BUILD_BACKEND)/trunk_rule.txt"; exit 1; }
-	tail -2 $(BUILD_BACKEND)/trunk_rule.txt
-	grep -qx PASS $(BUILD_BACKEND)/trunk_rule.txt
-
 # markers of the failed DRC rules judged again on the whole GDS
 # The command's DRC windows hold only the shapes that touch each window, so a via at a window's edge is judged without
 # the patch or wire beyond it. Each marker is checked again with the kit's deck on a clip of the whole layout around it.
@@ -156,7 +150,7 @@ drc-markers:
 # The flow is built from whatever the build folder lacks, then the command and the project's own checks run side by
 # side. A failure is open when signoff/pending lists it, and the target fails only on one that is not listed; a listed
 # check that passes is printed as a stale row.
-OWN_CHECKS = scan-shift xcheck clock-report latency slvt-share check-floorplan trunk-rule
+OWN_CHECKS = scan-shift xcheck clock-report latency slvt-share check-floorplan
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD_BACKEND)/final.gds

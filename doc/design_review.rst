@@ -56,7 +56,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - The farthest sinks are about 605 um of route from the northwest pin, which puts insertion at 349 to 379 ps with LVT buffers against the 350 ps limit.
      - medium
      - SLVT trunk and cluster buffers, and a 300 ps aim for the first tree.
-     - own check ``clock-report``; still open: the SLVT trunk with the tree rebuilt to the budget gives 403.2 ps at SS at global route (run clock-03), against 458.9 ps routed in signoff-04 and 511 ps with the stock tree (run route-01b)
+     - own check ``clock-report``; still open: the SLVT trunk with the tree rebuilt to the budget gives 403.2 ps at SS at global route under the trunk rule (run clock-03) and 441.2 ps without it, as the routing stage now routes it (run route-03), against 458.9 ps routed in signoff-04 and 511 ps with the stock tree (run route-01b)
    * - R10
      - The range row written as {list, word index [3]} read as two bits and addressed four rows.
      - low
@@ -120,7 +120,7 @@ The clock tree as built (cloned clock gates, taps balanced to the latest, macro 
    * - C1
      - About 500 um of trunk and repeaters reach the tap of rb7. At 33 to 41 ps a 90 um SLVT stage, that is 185 to 228 ps to the tap, and the clone adds 28 to 33 ps, which leaves 89 to 137 ps under the tap against the 350 ps limit.
      - high
-     - An insertion budget in the specification, the trunk on M6 and M7 under its own rule, row-gap branches and one level under each tap. The limit is still missed: 403.2 ps at SS at global route (run clock-03).
+     - An insertion budget in the specification, the trunk on M6 and M7 under its own rule, row-gap branches and one level under each tap. The limit is still missed: 403.2 ps at SS at global route under the rule (run clock-03), 441.2 ps without it (run route-03), and the routing stage takes the rule off (case C15).
      - own check ``clock-report`` in ``make signoff``; listed in signoff/pending
    * - C2
      - A gated register's clock arrives one ICGx5 delay (27 to 33 ps at SS) after an ungated register on the same leaf net. If taps were matched at the tap net, register arrivals could differ by far more than 80 ps.
@@ -202,3 +202,8 @@ The clock section was rewritten with an insertion budget and a changed build (tr
      - low
      - Keep the trunk off the macro columns and clear of the grid's via columns, and mark tap buffers and delay stages dont_touch with the trunk.
      - clock tree attempts of run clock-03
+   * - C15
+     - Found in runs signoff-07 and signoff-08, not in the review: under the trunk rule every incremental update of the routing stage's repair runs three to six times slower (4.4 s a hold buffer against 0.8 s), so the stage's 3,000 hold buffers take about 3.5 hours, and the router drops the rule on congested feeds at the top channel anyway.
+     - high
+     - Take the rule off before the routing stage's global route, at about 38 ps of insertion at global route, and balance the tree on routes without the rule.
+     - routing stage trials of run route-03; the rule comes off before the global route; balancing still runs under the rule, so this case is only partly covered

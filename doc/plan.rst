@@ -361,7 +361,7 @@ The verdict output registers sit at the east end of their row gap, close to the 
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters on the north edge within 20 um of the northwest corner. Its farthest sinks, the bank logic of rb7 in the southeast quarter, are about 560 um of Manhattan distance from the pin. The trunk runs east on M6 in the channel above the top row to the spine, then south on M7 down the spine. At each row gap a branch leaves the spine east and west on M6 and drops on M7 into the pin channel of each column, where that column's taps sit. Trunk and branches are made of SLVT BUFx16f stages at most 100 um apart. Their nets and the feeds take the rule ``clock_trunk``: minimum width and double spacing on M6 and M7, since the extraction credits no wider wire there, and 0.6 um of spacing on M4 and M5, which costs more tracks than a global-routing cell holds and so keeps the router on M6 and M7 except for the via landings at the buffer pins. A feed runs along its stage's channel or row gap and then north or south in its tap's column, with a repeater at most every 100 um. A stage with several feeds drives each through a buffer beside it, so that the trunk net carries only short stubs besides the next stage.
+``core_clk`` enters on the north edge within 20 um of the northwest corner. Its farthest sinks, the bank logic of rb7 in the southeast quarter, are about 560 um of Manhattan distance from the pin. The trunk runs east on M6 in the channel above the top row to the spine, then south on M7 down the spine. At each row gap a branch leaves the spine east and west on M6 and drops on M7 into the pin channel of each column, where that column's taps sit. Trunk and branches are made of SLVT BUFx16f stages at most 100 um apart. In the tree stage their nets and the feeds take the rule ``clock_trunk``: minimum width and double spacing on M6 and M7, since the extraction credits no wider wire there, and 0.6 um of spacing on M4 and M5, which costs more tracks than a global-routing cell holds and so keeps the router on M6 and M7 except for the via landings at the buffer pins. The routing stage takes the rule off again, as the last paragraph of this section explains. A feed runs along its stage's channel or row gap and then north or south in its tap's column, with a repeater at most every 100 um. A stage with several feeds drives each through a buffer beside it, so that the trunk net carries only short stubs besides the next stage.
 
 Sequential sinks are split into taps of about 270 tap sinks (ungated registers, clock gate clones and SRAM clock pins), and a tap of more than 64 leaves is split again. Each tap is fed from the trunk or branch stage that reaches it first. Below each tap the tree has one level of SLVT BUFx16f, about 8 leaves on each, and then the leaf drivers, which are SLVT BUFx12f with about 20 registers each or gate clones. The stage builds these levels itself, because the tree builder gives a tap of this size several levels and buffers the clones' gated nets, and the builder makes only the mgmt_clk tree.
 
@@ -441,9 +441,9 @@ Below the tap the budget takes six level-1 buffers on the tap buffer over about 
      -
      - 44.7 ps
 
-Without the width credit the margin falls to about 8 ps. As built, a trunk stage that drives seven to ten feeds takes 34 to 47 ps, and the tap, level-1 and clone stages 95 to 110 ps together, so the tree misses the budget by about 50 ps at global route (run clock-03).
+Without the width credit the margin falls to about 8 ps. As built, a trunk stage that drives seven to ten feeds takes 34 to 47 ps, and the tap, level-1 and clone stages 95 to 110 ps together, so the tree misses the budget by about 50 ps at global route under the rule (run clock-03), and by about 90 ps without it (run route-03).
 
-The rule must survive repair. The step that takes the rules off the clock nets before repair at global route leaves ``clock_trunk`` in place. After detailed routing the routing stage lists every trunk, branch and feed net with its rule and its wire length on each layer, and the own check ``trunk-rule`` fails unless every one carries the rule and has wires.
+The routing stage takes ``clock_trunk`` off every trunk, branch, splitter and feed net before its global route. Under the rule the first global route took 26 minutes against 3.5, the router still dropped the rule on congested feeds at the top channel, and every incremental update of the repair ran three to six times slower: 4.4 s for each hold buffer against 0.8 s, about 3.5 hours for the stage's 3,000 hold buffers (runs signoff-07, signoff-08 and route-03). Double spacing on M6 and M7 alone gains no delay (run route-03, t5); the rule's gain is the layer that its M4 and M5 spacing forces. Without the rule the tree reads 441.2 ps of insertion and 55.8 ps of skew at SS on the global route, against 403.2 ps and 39.7 ps under it, so balancing, which is measured on a route under the rule, no longer matches the routes that the routing stage gives. The routing stage lists every trunk, branch, splitter and feed net with its wire length on each layer in ``trunk_layers.txt``, with the share on M6 and M7; this is a record, not a check.
 
 Power grid
 ~~~~~~~~~~

@@ -119,9 +119,10 @@ foreach inst [$block getInsts] {
 # Slew is repaired with the scan enable free, so that its tree reaches every clock gate's and flop's test enable
 # within the limit. Its margin of 15% covers the full reroute that follows: after a repair with a 5% margin, the test
 # enables of two gates' clones read up to 333 ps against the limit of 320 ps (run signoff-06). Setup is repaired in
-# functional mode, and hold in the shift mode and then in functional mode, as sign-off checks both.
+# functional mode, and hold in the shift mode and then in functional mode, as sign-off checks both. Congestion is
+# allowed from the start of the incremental mode, as in the routing stage (run signoff-07).
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 free_scan_enable
 repair_design -slew_margin 15 -cap_margin 5
 set_case_analysis 0 [get_ports scan_en]

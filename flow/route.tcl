@@ -33,6 +33,19 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
 
+# trunk rule
+# The tree stage balances on a route of the tree under clock_trunk, whose 0.6 um spacing on M4 and M5 keeps the trunk
+# and feeds on M6 and M7. The routing stage takes the rule off before its global route: under the rule every
+# incremental update of the repair ran three to six times slower (4.4 s a hold buffer against 0.8 s, about 3.5 hours for
+# the stage's 3,000 hold buffers), the first global route took 26 minutes against 3.5, and the router dropped the rule
+# on congested feeds anyway (runs signoff-07, signoff-08 and route-03). Without it the tree reads 441.2 ps of insertion
+# and 55.8 ps of skew at SS on the global route, against 403.2 ps and 39.7 ps under it.
+foreach net [$block getNets] {
+  if {[regexp {^clknet_(trunk|branch|split|feed)_} [$net getName]]} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # global route
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations 30 \
@@ -69,8 +82,7 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -format end
 # Repair runs wherever slack is under the margins that sign-off's extraction needs, which has read hold up to 11.5 ps
 # worse than the flow (run eco-02). Slew is repaired with the scan enable free, setup in the functional mode, and hold
 # in the shift mode and then the functional mode, as sign-off checks both. The builder's non-default rules come off the
-# mgmt_clk tree first, since repair on a routed clock net with a rule has stopped the global router (GRT-0183). Trunk,
-# branch and feed nets keep clock_trunk, because they are dont_touch and repair never reroutes them.
+# mgmt_clk tree first, since repair on a routed clock net with a rule has stopped the global router (GRT-0183).
 set setup_margin 10
 set hold_margin 15
 
@@ -97,8 +109,7 @@ proc hold_slack {} {
 if {1e12 * [sta::worst_slack_cmd max] < $setup_margin || [hold_slack] < $hold_margin ||
     [slew_violations] > 0 || [sta::max_capacitance_violation_count] > 0} {
   foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+    if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
     }
   }
@@ -134,21 +145,22 @@ set violations [detailed_route_num_drvs]
 puts "detailed route violations: $violations"
 write_db $backend/route.odb
 
-# trunk rule after routing
-# Every trunk, branch, splitter and feed net must still carry clock_trunk and have wires, and its wire length by layer
-# is listed in trunk_rule.txt. A miss is judged by the own check trunk-rule at sign-off rather than here, since the
-# global router can drop the rule on a congested net and the routed database is still worth finishing.
-set trunk_report [open $backend/trunk_rule.txt w]
+# trunk layers after routing
+# Every trunk, branch, splitter and feed net is listed in trunk_layers.txt with its wire length on each layer, and the
+# share of all their wire on M6 and M7 closes the file. It is a record for the floorplan note, not a check, since the
+# routing stage no longer keeps the rule that held these nets on M6 and M7.
+set trunk_report [open $backend/trunk_layers.txt w]
 set trunk_nets 0
-set trunk_faults 0
+set unrouted 0
+set total_length 0
+set upper_length 0
 foreach net [$block getNets] {
   if {![regexp {^clknet_(trunk|branch|split|feed)_} [$net getName]]} continue
   incr trunk_nets
-  set rule [$net getNonDefaultRule]
   set wire [$net getWire]
-  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk" || $wire eq "NULL"} {
-    puts $trunk_report "trunk net [$net getName] has lost its rule or its wires"
-    incr trunk_faults
+  if {$wire eq "NULL"} {
+    puts $trunk_report "trunk net [$net getName] has no wires"
+    incr unrouted
     continue
   }
   set lengths {}
@@ -169,10 +181,16 @@ foreach net [$block getNets] {
       set previous {}
     }
   }
+  dict for {layer length} $lengths {
+    incr total_length $length
+    if {$layer in {M6 M7}} {
+      incr upper_length $length
+    }
+  }
   puts $trunk_report "trunk net [$net getName]: [join [lmap {layer length} $lengths {format %s:%.1f $layer [expr {$length / 1000.0}]}]] um"
 }
-puts $trunk_report "trunk nets: $trunk_nets, without clock_trunk or wires: $trunk_faults"
-puts $trunk_report [expr {$trunk_nets > 0 && $trunk_faults == 0 ? "PASS" : "FAIL"}]
+puts $trunk_report "trunk nets: $trunk_nets, without wires: $unrouted"
+puts $trunk_report [format "wire on M6 and M7: %.1f of %.1f um" [expr {$upper_length / 1000.0}] [expr {$total_length / 1000.0}]]
 close $trunk_report
 
 # antennas

@@ -27,3 +27,4 @@ signoff-05,15e8732,signoff,,,,0,4298,,,closing make signoff from a clean checkou
 signoff-06,392ac51,signoff,12.0,0.0,7.6,0,0,11026,68801,closing run continued from the routing stage of signoff-05 with a full-reroute ECO in a fresh session: 0 router markers; routing; drc; lvs; slack; clocks; ir pass; SIGNOFF FAIL on electrical only (11 scan-enable pins of two gates clones over 320 ps at FF; 5 at SS); own clock-report 459.8/107.5 ps
 signoff-07,de568d9,signoff,,,,,,,,closing make signoff from a clean checkout with the rebuilt clock tree: global route overflow 0 in 26 min (trunk rule off 3 feeds); setup -51.8 ps SS at global route; repair stopped with GRT-0232 in an incremental update after taking the rule off 29 more trunk and feed nets; no GDS
 signoff-08,439e281,signoff,,,,,,,,closing make signoff from a clean checkout; stages through the clock tree and the first global route equal to signoff-07; repair with congestion allowed: slew 109 buffers; hold repair at about 4.4 s per buffer under persistent overflow at the top channel (trunk and feeds under the trunk rule); stopped by pid after 112 min; no GDS
+route-03,439e281,route,,,,0,,,,routing stage trials on the clock-tree database of signoff-08 (3 threads; stopped before detailed routing): hold repair 4.4 s a buffer under the trunk rule; 3.1 s rule off feeds only; 2.8 s M6/M7 spacing only; 3.0 s rule off after the first global route; 0.8 s rule off before global route (t3: GR 3.5 min; repair 50 min; overflow 0; setup +15.0 ps SS; hold +13.1 ps FF); clock at GR 441.2/55.8 ps SS without the rule against 403.2/39.7 under it

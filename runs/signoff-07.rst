@@ -24,5 +24,6 @@ The router's congestion report at the stop names the trunk and feed nets near th
 first global route, not to the file that the closing incremental call names, so the stop came in an incremental update
 before that call; the incremental mode had been started without ``-allow_congestion``, and each ``global_route`` call
 sets that option. Commit 439e281 starts the incremental mode with congestion allowed and prints the overflow after
-repair. The trunk rule check (own check ``trunk-rule``) is listed as open, since the rule comes off feed nets under
-congestion.
+repair. The trunk rule check (own check ``trunk-rule``) was listed as open, since the rule comes off feed nets under
+congestion; after run route-03 the routing stage takes the rule off itself and the check gave way to a record of the
+trunk's layers.
