@@ -206,4 +206,4 @@ The clock section was rewritten with an insertion budget and a changed build (tr
      - Found in runs signoff-07 and signoff-08, not in the review: under the trunk rule every incremental update of the routing stage's repair runs three to six times slower (4.4 s a hold buffer against 0.8 s), so the stage's 3,000 hold buffers take about 3.5 hours, and the router drops the rule on congested feeds at the top channel anyway.
      - high
      - Take the rule off before the routing stage's global route, at about 38 ps of insertion at global route, and balance the tree on routes without the rule.
-     - routing stage trials of run route-03; the rule comes off before the global route; balancing still runs under the rule, so this case is only partly covered
+     - routing stage trials of run route-03; the rule comes off before the global route; balancing still runs under the rule, and routed skew is 122.4 ps at SS (run route-04), so this case is only partly covered

@@ -443,7 +443,7 @@ Below the tap the budget takes six level-1 buffers on the tap buffer over about 
 
 Without the width credit the margin falls to about 8 ps. As built, a trunk stage that drives seven to ten feeds takes 34 to 47 ps, and the tap, level-1 and clone stages 95 to 110 ps together, so the tree misses the budget by about 50 ps at global route under the rule (run clock-03), and by about 90 ps without it (run route-03).
 
-The routing stage takes ``clock_trunk`` off every trunk, branch, splitter and feed net before its global route. Under the rule the first global route took 26 minutes against 3.5, the router still dropped the rule on congested feeds at the top channel, and every incremental update of the repair ran three to six times slower: 4.4 s for each hold buffer against 0.8 s, about 3.5 hours for the stage's 3,000 hold buffers (runs signoff-07, signoff-08 and route-03). Double spacing on M6 and M7 alone gains no delay (run route-03, t5); the rule's gain is the layer that its M4 and M5 spacing forces. Without the rule the tree reads 441.2 ps of insertion and 55.8 ps of skew at SS on the global route, against 403.2 ps and 39.7 ps under it, so balancing, which is measured on a route under the rule, no longer matches the routes that the routing stage gives. The routing stage lists every trunk, branch, splitter and feed net with its wire length on each layer in ``trunk_layers.txt``, with the share on M6 and M7; this is a record, not a check.
+The routing stage takes ``clock_trunk`` off every trunk, branch, splitter and feed net before its global route. Under the rule the first global route took 26 minutes against 3.5, the router still dropped the rule on congested feeds at the top channel, and every incremental update of the repair ran three to six times slower: 4.4 s for each hold buffer against 0.8 s, about 3.5 hours for the stage's 3,000 hold buffers (runs signoff-07, signoff-08 and route-03). Double spacing on M6 and M7 alone gains no delay (run route-03, t5); the rule's gain is the layer that its M4 and M5 spacing forces. Without the rule the tree reads 441.2 ps of insertion and 55.8 ps of skew at SS on the global route, against 403.2 ps and 39.7 ps under it, so balancing, which is measured on a route under the rule, no longer matches the routes that the routing stage gives: routed, with most of the trunk wire on M4, the tree reads 435.3 ps and 122.4 ps at SS (run route-04). The routing stage lists every trunk, branch, splitter and feed net with its wire length on each layer in ``trunk_layers.txt``, with the share on M6 and M7; this is a record, not a check.
 
 Power grid
 ~~~~~~~~~~

@@ -28,3 +28,4 @@ signoff-06,392ac51,signoff,12.0,0.0,7.6,0,0,11026,68801,closing run continued fr
 signoff-07,de568d9,signoff,,,,,,,,closing make signoff from a clean checkout with the rebuilt clock tree: global route overflow 0 in 26 min (trunk rule off 3 feeds); setup -51.8 ps SS at global route; repair stopped with GRT-0232 in an incremental update after taking the rule off 29 more trunk and feed nets; no GDS
 signoff-08,439e281,signoff,,,,,,,,closing make signoff from a clean checkout; stages through the clock tree and the first global route equal to signoff-07; repair with congestion allowed: slew 109 buffers; hold repair at about 4.4 s per buffer under persistent overflow at the top channel (trunk and feeds under the trunk rule); stopped by pid after 112 min; no GDS
 route-03,439e281,route,,,,0,,,,routing stage trials on the clock-tree database of signoff-08 (3 threads; stopped before detailed routing): hold repair 4.4 s a buffer under the trunk rule; 3.1 s rule off feeds only; 2.8 s M6/M7 spacing only; 3.0 s rule off after the first global route; 0.8 s rule off before global route (t3: GR 3.5 min; repair 50 min; overflow 0; setup +15.0 ps SS; hold +13.1 ps FF); clock at GR 441.2/55.8 ps SS without the rule against 403.2/39.7 under it
+route-04,1f89eb0,route,8.4,0.0,-39.2,0,0,,,routing stage of a make signoff continued from the clock-tree stage of signoff-08: global route 2.9 min overflow 0; repair 46 min (3122 hold buffers); detailed route 34 min to 0 markers; trunk 547 of 6487 um on M6/M7; before ECO setup +8.4 ps SS hold -39.2 ps FF 49 slew; clock-report routed 435.3/122.4 ps SS (310.6/89.2 FF)
