@@ -23,3 +23,7 @@ the rebuilt clock tree.
 The routed skew is more than twice the 55.8 ps read at global route: the tree was balanced on a route under the trunk
 rule, which kept the trunk and feeds on M6 and M7, and the routing stage now puts most of that wire on M4. The
 spread of the routed arrivals over the taps has not been analysed yet.
+
+The run's ECO stage then repaired 1,877 cells (added or resized), took the wires off 71,072 signal nets and routed them
+again to 0 markers (first pass 23,560) by 18:41. Its timing after the ECO, the finishing stage and the sign-off were
+not reached before the session ended.
