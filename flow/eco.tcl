@@ -98,7 +98,26 @@ proc violations {} {
 file delete $backend/eco_report.txt
 read_parasitics
 report_violations before
-if {[violations] == 0} {
+
+# cells before the clock balance and repair
+set old_masters {}
+foreach inst [$block getInsts] {
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# clock balance on the extraction (flow/clock_balance.tcl)
+source flow/clock_balance.tcl
+balance_hold 0
+set balance_changes [balance_clock $backend/eco_report.txt]
+balance_hold 1
+
+# The port budgets count from the mean clock arrival, which the balance moves.
+if {$balance_changes} {
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+}
+
+if {$balance_changes == 0 && [violations] == 0} {
   puts "the routed database has no violations and is kept as it is"
   file copy -force $backend/final.odb $backend/eco.odb
   file copy -force $backend/final.def $backend/eco.def
@@ -108,12 +127,6 @@ utl::redirectFileAppendBegin $backend/eco_report.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 utl::redirectFileEnd
-
-# cells before repair
-set old_masters {}
-foreach inst [$block getInsts] {
-  dict set old_masters [$inst getName] [[$inst getMaster] getName]
-}
 
 # repair
 # Slew is repaired with the scan enable free, so that its tree reaches every clock gate's and flop's test enable
