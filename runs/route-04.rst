@@ -20,10 +20,14 @@ the rebuilt clock tree.
   clock pins: insertion 435.3 ps and skew 122.4 ps at SS, 310.6 ps and 89.2 ps at FF; the 744 clock gates lead their
   registers by 19.0 to 51.9 ps at SS.
 
-The routed skew is more than twice the 55.8 ps read at global route: the tree was balanced on a route under the trunk
-rule, which kept the trunk and feeds on M6 and M7, and the routing stage now puts most of that wire on M4. The
-spread of the routed arrivals over the taps has not been analysed yet.
+The routed skew is more than twice the 55.8 ps read at global route. Run clock-04 compares the tap arrivals of this
+routed database with those of its global route: below the taps the two agree within 13 ps, while the extraction reads
+the trunk and feed wires at about half the estimate's delay, so the taps arrive 1.9 to 74.1 ps earlier routed, the far
+taps most, and one tap 10.7 ps later.
 
-The run's ECO stage then repaired 1,877 cells (added or resized), took the wires off 71,072 signal nets and routed them
-again to 0 markers (first pass 23,560) by 18:41. Its timing after the ECO, the finishing stage and the sign-off were
-not reached before the session ended.
+The run's ECO stage then repaired 1,877 cells (added or resized), took the wires off 71,072 of 72,944 signal nets and
+routed them again to 0 markers (first pass 23,560) with no antenna violation by 18:29. The finishing stage wrote the
+GDS at 18:33; on its own extraction setup is +30.3 ps at SS and hold +0.9 ps at FF (+27.2 ps at SS), under the 5 ps of
+hold margin kept for flat chip timing. The sign-off started at 18:33 and passed lock, size, structure, design, equiv,
+bench and coverage, and the own checks scan-shift and xcheck, before the session ended and stopped it; its other checks
+have no result.
