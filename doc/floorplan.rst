@@ -31,13 +31,13 @@ A read is issued by the requester's request register at edge 0 and returns to it
 Clock
 -----
 
-The trunk is built of SLVT BUFx16f stages. Its nets carry no wider rule in the routed database, because the routing stage takes the rules off every net before its repair at global route. It runs east in the channel above the top row from the pin to the spine, then down the spine. The arrival is the late arrival of the rising edge at SS.
+The trunk is built of SLVT BUFx16f stages. It runs east in the channel above the top row from the pin to the spine, then down the spine. Its nets and the feeds carry no wider rule in the routed database, because the routing stage takes the trunk rule off them before its global route (specification, section Clock tree), and most of their wire lies on M4 and M5. The arrival is the late arrival of the rising edge at SS.
 
 .. include:: floorplan_measured.inc
    :start-after: .. trunk begin
    :end-before: .. trunk end
 
-Each tap drives the tree that the tree builder made below it. Its feed starts at a trunk stage and has a repeater at most every 110 um, and taps that arrived early have delay buffers in front of them. The feed length is measured from the first feed buffer through the repeaters to the tap. The sinks of a tap are the flops and SRAM clock pins below it, through its buffers and clock gates.
+Each tap is an SLVT BUFx16f with, below it, level-1 BUFx16f buffers of about eight leaves each (none on a tap of 12 leaves or fewer), then the BUFx12f leaf drivers and the clock gate clones. Its feed starts at a trunk stage and runs through feed buffers at most 100 um apart; taps and level-1 buffers that arrive early have SLVT BUFx6f delay stages in front of them, set by the tree stage and set again on the extraction of the routed wires by the ECO stage. The feed length is measured from the trunk stage through the feed buffers and delay stages to the tap. The sinks of a tap are the flops and SRAM clock pins below it, through its buffers and clock gates.
 
 .. include:: floorplan_measured.inc
    :start-after: .. taps begin

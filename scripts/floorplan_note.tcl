@@ -210,27 +210,60 @@ table $output {stage cell "location (um)" "output arrival (ps)"} $rows
 puts $output ".. trunk end\n"
 
 # taps and their feeds
+# A tap's feed is every buffer between the trunk stage that drives it and the tap buffer: feed repeaters and splitters
+# (clkbuf_feed_*, clkbuf_split_*) and the delay stages in front of the tap (clkbuf_delay_*). Below the tap, the level-1
+# buffers (clkbuf_level_*) may have delay stages of their own.
+proc delay_stages_before {inst} {
+  set count 0
+  while 1 {
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {$driver eq "NULL" || ![string match clkbuf_delay_* [$driver getName]]} break
+    incr count
+    set inst $driver
+  }
+  return $count
+}
+set level_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_level_(\d+)_\d+$} [$inst getName] -> tap]} {
+    dict lappend level_buffers $tap $inst
+  }
+}
 set tap_sinks 0
 set rows {}
 for {set tap 0} {[set tap_buffer [$block findInst clkbuf_tap_$tap]] ne "NULL"} {incr tap} {
-  set feed {}
-  for {set step 0} {[set buffer [$block findInst clkbuf_feed_${tap}_$step]] ne "NULL"} {incr step} {
-    lappend feed $buffer
+  set chain {}
+  set source NULL
+  set inst $tap_buffer
+  while 1 {
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {$driver eq "NULL"} {
+      puts "FAIL tap $tap has no trunk stage above it"
+      exit 1
+    }
+    if {[string match clkbuf_trunk_* [$driver getName]]} {
+      set source $driver
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set inst $driver
   }
-  set source_net [[[lindex $feed 0] findITerm A] getNet]
-  set source [driver_of $source_net]
   set length 0
-  set previous [[lindex $feed 0] getLocation]
-  foreach inst [concat [lrange $feed 1 end] [list $tap_buffer]] {
+  set previous [$source getLocation]
+  foreach inst [concat $chain [list $tap_buffer]] {
     lassign [$inst getLocation] x y
     set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
     set previous [list $x $y]
   }
-  set delays 0
-  set net [[$tap_buffer findITerm A] getNet]
-  while {[regexp {^clknet_tap_\d+_delay_\d+$} [$net getName]]} {
-    incr delays
-    set net [[[driver_of $net] findITerm A] getNet]
+  set delays [llength [lsearch -all -glob [lmap inst $chain {$inst getName}] clkbuf_delay_*]]
+  set feeds [expr {[llength $chain] - $delays}]
+  set levels 0
+  set level_delays 0
+  if {[dict exists $level_buffers $tap]} {
+    foreach inst [dict get $level_buffers $tap] {
+      incr levels
+      incr level_delays [delay_stages_before $inst]
+    }
   }
   set arrivals {}
   foreach pin [sinks_below [[$tap_buffer findITerm Y] getNet]] {
@@ -242,8 +275,8 @@ for {set tap 0} {[set tap_buffer [$block findInst clkbuf_tap_$tap]] ne "NULL"} {
   }
   lassign [stats $arrivals] early mean late
   lassign [$tap_buffer getLocation] x y
-  lappend rows [list $tap "[um $x], [um $y]" [string range [$source getName] 13 end] [expr {[llength $feed] - 1}] [format %.0f [um $length]] \
-    $delays [llength $arrivals] [format "%.1f (%.1f to %.1f)" $mean $early $late]]
+  lappend rows [list $tap "[um $x], [um $y]" [string range [$source getName] 13 end] $feeds [format %.0f [um $length]] \
+    $delays "$levels ($level_delays)" [llength $arrivals] [format "%.1f (%.1f to %.1f)" $mean $early $late]]
 }
 set all_sinks {}
 foreach pin [sinks_below [[$block findBTerm core_clk] getNet]] {
@@ -253,10 +286,12 @@ foreach pin [sinks_below [[$block findBTerm core_clk] getNet]] {
   }
 }
 lassign [stats $all_sinks] early mean late
+set placement [expr {$tap_sinks == [llength $all_sinks] ? "all of them below the $tap taps" : \
+  "[thousands $tap_sinks] of them below the $tap taps and the others elsewhere on the tree"}]
 puts $output ".. taps begin\n"
-puts $output [format "The tree of ``core_clk`` has %s sinks (flops and SRAM clock pins), %s of them below the %d taps and the others on SRAM clock buffers hung on the trunk and the feeds. Their latest arrival at SS is %.1f ps on average and %.1f ps at most, with %.1f ps between the earliest and the latest sink.\n" \
-  [thousands [llength $all_sinks]] [thousands $tap_sinks] $tap $mean $late [expr {$late - $early}]]
-table $output {tap "location (um)" "trunk stage" repeaters "feed (um)" "delay buffers" sinks "insertion at SS, mean (range) in ps"} $rows
+puts $output [format "The tree of ``core_clk`` has %s sinks (flops and SRAM clock pins), %s. Their latest arrival at SS is %.1f ps on average and %.1f ps at most, with %.1f ps between the earliest and the latest sink.\n" \
+  [thousands [llength $all_sinks]] $placement $mean $late [expr {$late - $early}]]
+table $output {tap "location (um)" "trunk stage" "feed buffers" "feed (um)" "delay stages at the tap" "level-1 buffers (their delay stages)" sinks "insertion at SS, mean (range) in ps"} $rows
 puts $output ".. taps end\n"
 
 # power grid
