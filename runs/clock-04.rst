@@ -75,4 +75,19 @@ threads:
   358.9 ps, skew 53.2 ps. The rest of the skew lies inside taps (up to 36.7 ps in tap 14), between leaves of one
   level-1 buffer, which delay stages do not reach.
 
-The figures after the ECO stage's reroute are in the closing run's record.
+The whole ECO stage of commit c648e25 then ran on the same database on three threads (19:29 to 21:25): after the
+balance it repaired slew with 30 buffers and hold with 234 buffers in the shift mode and 664 in the functional mode,
+found no setup violation, changed 943 cells in all, took the wires off 70,981 of 71,920 signal nets and routed them
+again to 0 markers (first pass 23,507), with no antenna violation. The own check ``clock-report`` on its database
+(its own extraction), over the 13,235 flop and SRAM clock pins:
+
+======  =========  =======  =========================================
+corner  insertion  skew     latest sink
+======  =========  =======  =========================================
+SS      366.6 ps   42.1 ps  ``g_range[2].u_bank.bank_data[51]``
+FF      265.0 ps   50.7 ps  ``g_lane[1].u_lane.g_context[5].lo[1]``
+======  =========  =======  =========================================
+
+Skew is inside its 80 ps limit at both corners, against 122.4 ps at SS before; insertion is 16.6 ps over the 350 ps
+limit at SS, against 435.3 ps before. The latest sinks lie 18.6 ps after the balance's target of 348.0 ps, from the
+rounding to whole stages and the reroute. The clock gates lead their registers by 18.8 to 56.9 ps at SS.
