@@ -95,6 +95,25 @@ proc violations {} {
   return $count
 }
 
+# Every supply pin is tied to its net. global_connect skips dont-touch instances (ODB-0383), which the tree's buffers
+# and delay stages are from the tree stage on, so they are freed for it and held again; without this, sign-off's grid
+# check found 878 supply pins on no net in route-04's ECO database (run clock-04).
+proc connect_supplies {} {
+  global block
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+  puts "supply pins connected, [llength $held] dont-touch instances among them"
+}
+
 file delete $backend/eco_report.txt
 read_parasitics
 report_violations before
@@ -118,9 +137,10 @@ if {$balance_changes} {
 }
 
 if {$balance_changes == 0 && [violations] == 0} {
-  puts "the routed database has no violations and is kept as it is"
-  file copy -force $backend/final.odb $backend/eco.odb
-  file copy -force $backend/final.def $backend/eco.def
+  puts "the routed database has no violations and is kept as it is, with its supply pins connected"
+  connect_supplies
+  write_db $backend/eco.odb
+  write_def $backend/eco.def
   exit
 }
 utl::redirectFileAppendBegin $backend/eco_report.txt
@@ -303,7 +323,7 @@ if {$antenna_violations > 0} {
 # fill
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
   FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-global_connect
+connect_supplies
 check_placement -verbose
 
 write_db $backend/eco.odb
