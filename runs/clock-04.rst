@@ -91,3 +91,14 @@ FF      265.0 ps   50.7 ps  ``g_lane[1].u_lane.g_context[5].lo[1]``
 Skew is inside its 80 ps limit at both corners, against 122.4 ps at SS before; insertion is 16.6 ps over the 350 ps
 limit at SS, against 435.3 ps before. The latest sinks lie 18.6 ps after the balance's target of 348.0 ps, from the
 rounding to whole stages and the reroute. The clock gates lead their registers by 18.8 to 56.9 ps at SS.
+
+Supply pins of the tree's buffers
+---------------------------------
+
+``signoff run signoff/sav.toml --only grid,lvs`` on route-04's ECO database and GDS (three jobs, 21:31 to 21:45): lvs
+passes (7 of 7 items), and grid fails on one item: 878 supply pins on no net of their kind, the VDD and VSS pins of the
+439 trunk, feed, tap and delay buffers. The tree stage marks these dont-touch, and ``global_connect`` skips
+dont-touch instances (``ODB-0383``, one warning for each in the routing and ECO stages' logs), so their supply pins
+were never tied in the database, although the rails reach them in the layout. Commit f8b993f frees every dont-touch
+instance while the ECO stage ties the supply pins and holds it again afterwards; on the ECO database of the trial above
+it ties the 357 tree buffers there, and no instance is left with a supply pin on no net.
