@@ -15,7 +15,7 @@ final: $(BUILD_BACKEND)/final.gds $(BUILD_BACKEND)/final.png
 BACKEND_INPUTS_scan = $(BUILD)/place.hash flow/scan.tcl
 BACKEND_INPUTS_cts = $(BUILD_BACKEND)/scan.hash flow/cts.tcl constraints/func.sdc
 BACKEND_INPUTS_route = $(BUILD_BACKEND)/cts.hash flow/route.tcl constraints/func.sdc
-BACKEND_INPUTS_eco = $(BUILD_BACKEND)/route.hash flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl constraints/func.sdc
+BACKEND_INPUTS_eco = $(BUILD_BACKEND)/route.hash flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/unrouted_nets.tcl constraints/func.sdc
 BACKEND_INPUTS_final = $(BUILD_BACKEND)/eco.hash flow/finish.tcl flow/stream.py constraints/func.sdc
 
 $(BUILD_BACKEND)/%.hash: FORCE

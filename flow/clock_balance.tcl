@@ -121,6 +121,8 @@ proc balance_set_stages {inst count} {
   return [list $added $removed]
 }
 
+# Measures the tree and returns the plan: each tap or level-1 buffer whose count of delay stages changes, with its new
+# count. Nothing is changed here.
 proc balance_clock {report_file} {
   global block
   sta::worst_slack_cmd max
@@ -193,6 +195,7 @@ proc balance_clock {report_file} {
   }
 
   # stages to set
+  set plan {}
   set added 0
   set removed 0
   set lines {}
@@ -205,9 +208,11 @@ proc balance_clock {report_file} {
     set tap_count [expr {max(0, int(round(($target - $tap_bare) / $tap_stage)))}]
     set tap_inst [$block findInst $tap]
     set before [llength [balance_stages $tap_inst]]
-    lassign [balance_set_stages $tap_inst $tap_count] plus minus
-    incr added $plus
-    incr removed $minus
+    if {$tap_count != $before} {
+      lappend plan [list $tap $tap_count]
+    }
+    incr added [expr {max(0, $tap_count - $before)}]
+    incr removed [expr {max(0, $before - $tap_count)}]
     set line [format "%s %d->%d" $tap $before $tap_count]
     if {$groups ne [list $tap]} {
       foreach group $groups {
@@ -215,9 +220,11 @@ proc balance_clock {report_file} {
         set count [expr {max(0, int(round($remaining / [dict get $stage_of $group])))}]
         set group_inst [$block findInst $group]
         set before [llength [balance_stages $group_inst]]
-        lassign [balance_set_stages $group_inst $count] plus minus
-        incr added $plus
-        incr removed $minus
+        if {$count != $before} {
+          lappend plan [list $group $count]
+        }
+        incr added [expr {max(0, $count - $before)}]
+        incr removed [expr {max(0, $before - $count)}]
         append line [format " %s:%d->%d" [string range $group 13 end] $before $count]
       }
     }
@@ -229,7 +236,7 @@ proc balance_clock {report_file} {
     [format "clock balance: sinks %.1f to %.1f ps at SS as extracted, skew %.1f ps" $earliest_all $latest_all \
       [expr {$latest_all - $earliest_all}]] \
     [format "clock balance: %d delay stages of %.1f ps mean, target %.1f ps without stages" $stage_count $stage $target] \
-    [format "clock balance: stages added %d, removed %d" $added $removed]] {
+    [format "clock balance: stages to add %d, to remove %d" $added $removed]] {
     puts $line
     puts $report $line
   }
@@ -237,7 +244,18 @@ proc balance_clock {report_file} {
     puts $report "  $line"
   }
   close $report
-  return [expr {$added + $removed}]
+  return $plan
+}
+
+# Sets the planned stage counts. The ECO stage calls this inside the router's incremental mode, so that every net it
+# creates or changes is routed with the repair's: a net made before that mode starts has no wire to take off and is
+# not seen by the router, and three such stage nets were left unrouted (run signoff-09).
+proc balance_apply {plan} {
+  global block
+  foreach item $plan {
+    lassign $item name count
+    balance_set_stages [$block findInst $name] $count
+  }
 }
 
 # The tree's buffers and their output nets are dont-touch from the tree stage; they are freed for the change, with

@@ -124,19 +124,11 @@ foreach inst [$block getInsts] {
   dict set old_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# clock balance on the extraction (flow/clock_balance.tcl)
+# clock balance on the extraction (flow/clock_balance.tcl), planned here and applied in the router's incremental mode
 source flow/clock_balance.tcl
-balance_hold 0
-set balance_changes [balance_clock $backend/eco_report.txt]
-balance_hold 1
+set balance_plan [balance_clock $backend/eco_report.txt]
 
-# The port budgets count from the mean clock arrival, which the balance moves.
-if {$balance_changes} {
-  read_sdc constraints/func.sdc
-  set_propagated_clock [all_clocks]
-}
-
-if {$balance_changes == 0 && [violations] == 0} {
+if {[llength $balance_plan] == 0 && [violations] == 0} {
   puts "the routed database has no violations and is kept as it is, with its supply pins connected"
   connect_supplies
   write_db $backend/eco.odb
@@ -156,6 +148,15 @@ utl::redirectFileEnd
 # allowed from the start of the incremental mode, as in the routing stage (run signoff-07).
 remove_fillers
 global_route -start_incremental -allow_congestion
+balance_hold 0
+balance_apply $balance_plan
+balance_hold 1
+
+# The port budgets count from the mean clock arrival, which the balance moves.
+if {[llength $balance_plan]} {
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+}
 free_scan_enable
 repair_design -slew_margin 15 -cap_margin 5
 set_case_analysis 0 [get_ports scan_en]
@@ -308,6 +309,13 @@ if {$blocked ne {}} {
 }
 set markers [detailed_route_num_drvs]
 puts "detailed route violations: $markers"
+source flow/unrouted_nets.tcl
+set unrouted [unrouted_nets $block]
+puts "nets without wires: [llength $unrouted] [lrange $unrouted 0 9]"
+if {[llength $unrouted]} {
+  write_db $backend/eco_failed.odb
+  exit 1
+}
 if {$markers > 0} {
   write_db $backend/eco_failed.odb
   exit 1
