@@ -206,4 +206,14 @@ The clock section was rewritten with an insertion budget and a changed build (tr
      - Found in runs signoff-07 and signoff-08, not in the review: under the trunk rule every incremental update of the routing stage's repair runs three to six times slower (4.4 s a hold buffer against 0.8 s), so the stage's 3,000 hold buffers take about 3.5 hours, and the router drops the rule on congested feeds at the top channel anyway.
      - high
      - Take the rule off before the routing stage's global route, at about 38 ps of insertion at global route, and balance the tree on routes without the rule.
-     - routing stage trials of run route-03; the rule comes off before the global route; balancing still runs under the rule, and routed skew is 122.4 ps at SS (run route-04), so this case is only partly covered
+     - routing stage trials of run route-03; the rule comes off before the global route. The tree stage still balances on a route under the rule, and routed skew was 122.4 ps at SS (run route-04); the balance is now set again on the extraction of the routed wires (case C16)
+   * - C16
+     - Found in run route-04, not in the review: the global-route estimate that the tree stage balances on reads the trunk and feed wires at about twice their extracted delay, so the routed taps arrive 1.9 to 74.1 ps earlier than at global route, the far taps most, and a tree balanced to 39.7 ps reads 122.4 ps of skew routed.
+     - high
+     - The ECO stage sets the delay stages again from the extraction of the routed wires before its repair, to the latest group of sinks as it arrives without delay stages, and reads the port budgets again from the moved mean arrival.
+     - run clock-04 (366.6 ps and 42.1 ps at SS after the whole ECO stage on route-04's database) and the closing run signoff-09; own check ``clock-report``
+   * - C17
+     - Found in runs clock-04 and signoff-09, not in the review: the tree's buffers are dont-touch, which ``global_connect`` skips, so their supply pins were on no net (sign-off's grid check); and delay-stage nets made before the router's incremental mode were never routed, with no router marker (sign-off's lvs check).
+     - high
+     - The ECO stage ties supply pins with dont-touch instances freed, makes its clock changes inside the incremental mode, and fails on any net of two or more pins without wires.
+     - sign-off's grid and lvs checks in the closing run signoff-09; ``flow/unrouted_nets.tcl`` fails on the database of signoff-09's second attempt
