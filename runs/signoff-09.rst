@@ -77,3 +77,38 @@ Worst paths of each mode at SS and FF on ``final_slow.spef`` and ``final_fast.sp
 (``lease_data[94]`` to ``u_learn_unit.cmd_ready``), hold +0.3 ps at FF in the functional mode on a scan input
 (``g_range[2].u_bank.bank_data[99]``/SI) and +3.6 ps at FF in the shift mode on ``we_in`` of host bank 0. Both hold
 figures are under the 5 ps kept for flat chip timing.
+
+The sign-off (23:55 to 01:32, twelve jobs) gave ``SIGNOFF PASS sav: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, and ``make signoff`` ended ``open`` on the listed clock-report row; drc-markers
+found no failed rule. From its report:
+
+=========================================  ===================================================================
+check                                      result
+=========================================  ===================================================================
+routing                                    pass: 0 of 71,918 signal nets open, 0 shorts, 0 rule violations
+drc                                        pass: no marker in a judged rule (256 of 1,280 windows); 164,084
+                                           markers in the 18 rules that stock blocks break too
+lvs                                        pass: 0 of 71,920 nets open, 0 shorts; GDS and database agree
+grid                                       pass: 0 supply pins on no net
+slack                                      pass in both modes at SS, TT and FF: setup +26.1 ps at SS
+                                           (``lease_data[94]`` to ``u_learn_unit.cmd_ready``), output setup
+                                           +46.6 ps (``verdict_data[26]``), hold +0.3 ps at FF
+                                           (``g_range[2].u_bank.bank_data[99]``/SI)
+electrical                                 pass at every corner: worst slew 291 ps (limit 320), worst
+                                           capacitance 13.4 fF (limit 23.04)
+clocks                                     pass: clock-pin slew 58.1 ps at TT (limit 60), port-register skew
+                                           15.8 ps at SS (limit 50)
+ir                                         pass: 1.58% on VDD, 1.24% on VSS (limit 3%)
+power                                      pass: 130.7 mW on the workload at TT
+bench, coverage, mutants                   pass: 16 of 16; lines 99.4%, branches 99.1%; mutants 93.3% and
+                                           90.0%
+equiv, rtl, gatesim, crossings, structure  pass
+=========================================  ===================================================================
+
+Figures written by ``--record`` are in ``runs/signoff.csv``. The clock-pin slew at TT (58.1 ps against 60 ps) is the
+tightest margin of the clocks check. Hold at FF (+0.3 ps, a scan input of range bank 2) is under the 5 ps kept for flat
+chip timing; the ECO stage repairs hold to 15 ps on its own parasitics, and the reroute after it takes most of that.
+
+This run is not release 1.0: it is a continuation from the ECO stage, and a whole ``signoff run --release`` after it
+(about 97 minutes here) did not fit in the session. The release needs one clean ``make signoff`` at the commit of the
+fixed ECO stage, then ``signoff run signoff/sav.toml --release``.
