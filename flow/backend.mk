@@ -15,7 +15,8 @@ final: $(BUILD_BACKEND)/final.gds $(BUILD_BACKEND)/final.png
 BACKEND_INPUTS_scan = $(BUILD)/place.hash flow/scan.tcl
 BACKEND_INPUTS_cts = $(BUILD_BACKEND)/scan.hash flow/cts.tcl constraints/func.sdc
 BACKEND_INPUTS_route = $(BUILD_BACKEND)/cts.hash flow/route.tcl constraints/func.sdc
-BACKEND_INPUTS_eco = $(BUILD_BACKEND)/route.hash flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/unrouted_nets.tcl constraints/func.sdc
+BACKEND_INPUTS_eco = $(BUILD_BACKEND)/route.hash flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/eco_route.tcl \
+	flow/unrouted_nets.tcl flow/hold.tcl constraints/func.sdc
 BACKEND_INPUTS_final = $(BUILD_BACKEND)/eco.hash flow/finish.tcl flow/stream.py constraints/func.sdc
 
 $(BUILD_BACKEND)/%.hash: FORCE
@@ -42,11 +43,15 @@ $(BUILD_BACKEND)/cts.odb: $(BUILD_BACKEND)/cts.hash $(BUILD_BACKEND)/scan.odb
 $(BUILD_BACKEND)/final.odb: $(BUILD_BACKEND)/route.hash $(BUILD_BACKEND)/cts.odb
 	$(OPENROAD) -log $(BUILD_BACKEND)/route.log flow/route.tcl
 
-# The ECO keeps the routed database as it is when nothing needs repair.
+# The ECO keeps the routed database as it is when nothing needs repair. Its hold pass works on the extraction of the
+# rerouted wires, made in a session of its own as before the repair.
 $(BUILD_BACKEND)/eco.odb: $(BUILD_BACKEND)/eco.hash $(BUILD_BACKEND)/final.odb
 	EXTRACT_DB=$(BUILD_BACKEND)/final.odb EXTRACT_SPEF=$(BUILD_BACKEND)/final.spef \
 		$(OPENROAD) -log $(BUILD_BACKEND)/extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD_BACKEND)/eco.log flow/eco.tcl
+	EXTRACT_DB=$(BUILD_BACKEND)/eco_routed.odb EXTRACT_SPEF=$(BUILD_BACKEND)/eco_routed.spef \
+		$(OPENROAD) -log $(BUILD_BACKEND)/extract_routed.log flow/extract.tcl
+	$(OPENROAD) -log $(BUILD_BACKEND)/hold.log flow/hold.tcl
 
 # netlist, parasitics, stream and picture
 LAYOUT_PICTURE = taskset -c $(CPUS) $(PYTHON_EXE) flow/layout_picture.py

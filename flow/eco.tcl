@@ -18,6 +18,7 @@ foreach {corner tag} {slow SS fast FF} {
 }
 read_db $backend/final.odb
 set block [ord::get_db_block]
+source flow/eco_route.tcl
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -95,34 +96,12 @@ proc violations {} {
   return $count
 }
 
-# Every supply pin is tied to its net. global_connect skips dont-touch instances (ODB-0383), which the tree's buffers
-# and delay stages are from the tree stage on, so they are freed for it and held again; without this, sign-off's grid
-# check found 878 supply pins on no net in route-04's ECO database (run clock-04).
-proc connect_supplies {} {
-  global block
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend held $inst
-    }
-  }
-  global_connect
-  foreach inst $held {
-    $inst setDoNotTouch 1
-  }
-  puts "supply pins connected, [llength $held] dont-touch instances among them"
-}
-
 file delete $backend/eco_report.txt
 read_parasitics
 report_violations before
 
 # cells before the clock balance and repair
-set old_masters {}
-foreach inst [$block getInsts] {
-  dict set old_masters [$inst getName] [[$inst getMaster] getName]
-}
+set old_masters [eco_masters $block]
 
 # clock balance on the extraction (flow/clock_balance.tcl), planned here and applied in the router's incremental mode
 source flow/clock_balance.tcl
@@ -131,8 +110,7 @@ set balance_plan [balance_clock $backend/eco_report.txt]
 if {[llength $balance_plan] == 0 && [violations] == 0} {
   puts "the routed database has no violations and is kept as it is, with its supply pins connected"
   connect_supplies
-  write_db $backend/eco.odb
-  write_def $backend/eco.def
+  write_db $backend/eco_routed.odb
   exit
 }
 utl::redirectFileAppendBegin $backend/eco_report.txt
@@ -166,26 +144,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 
-# legalize new and resized cells
-# Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "cells added or resized: [llength $changed]"
+set changed [eco_legalize $block $old_masters]
 
 # reroute
 # The default takes the wires off every signal net and routes them again on the incremental guides, which converges
@@ -199,48 +158,7 @@ if {$route_mode ni {full incremental}} {
   exit 1
 }
 
-# touched nets
-# A net loses its wires when a pin on it belongs to a new or resized cell, or to an unchanged cell that abuts one,
-# whose pin access the new neighbour can change. Every other net keeps its wires and the router's patches on them.
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
-  dict lappend rows [[$inst getBBox] yMin] $inst
-}
-set touching [expr {[$block getDbUnitsPerMicron] / 10}]
-proc neighbour_nets {inst} {
-  global rows touching
-  set box [$inst getBBox]
-  set cells [list $inst]
-  if {[dict exists $rows [$box yMin]]} {
-    foreach other [dict get $rows [$box yMin]] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] >= [$box xMin] - $touching && [$other_box xMin] <= [$box xMax] + $touching} {
-        lappend cells $other
-      }
-    }
-  }
-  set nets {}
-  foreach cell $cells {
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
-      }
-    }
-  }
-  return $nets
-}
-proc unroute {nets} {
-  set count 0
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
+eco_index_rows $block
 set touched {}
 foreach inst $changed {
   lappend touched {*}[neighbour_nets $inst]
@@ -270,56 +188,7 @@ puts "nets rerouted: $rerouted of [llength [$block getNets]]"
 global_route -end_incremental -allow_congestion -congestion_report_file $backend/eco_congestion.rpt
 write_db $backend/eco_global_route.odb
 
-# detailed route
-# The router stops (DRT-1231) when a pin has lost its access next to a new cell, which an incremental route meets.
-# The nets of that pin's cell and of the cells abutting it lose their wires as well, since their wires can block the
-# access, and the route runs again, up to three times. The router prints its marker count after each pass.
-proc route {} {
-  global backend
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $backend/eco_drc.rpt -droute_end_iter 30 -verbose 1}]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    return {}
-  }
-  set nets {}
-  foreach line [split $route_log \n] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
-      set iterm [[ord::get_db_block] findITerm $pin_name]
-      if {$iterm ne "NULL"} {
-        lappend nets {*}[neighbour_nets [$iterm getInst]]
-      }
-    }
-  }
-  if {$nets eq {}} {
-    return stopped
-  }
-  return [lsort -unique $nets]
-}
-set blocked {}
-for {set attempt 0} {$attempt < 4} {incr attempt} {
-  set blocked [route]
-  if {$blocked eq {} || $blocked eq "stopped"} break
-  puts "nets around pins without access rerouted: [unroute $blocked] of [llength $blocked]"
-}
-if {$blocked ne {}} {
-  puts "detailed route stopped on pin access: [llength $blocked] nets"
-  write_db $backend/eco_failed.odb
-  exit 1
-}
-set markers [detailed_route_num_drvs]
-puts "detailed route violations: $markers"
-source flow/unrouted_nets.tcl
-set unrouted [unrouted_nets $block]
-puts "nets without wires: [llength $unrouted] [lrange $unrouted 0 9]"
-if {[llength $unrouted]} {
-  write_db $backend/eco_failed.odb
-  exit 1
-}
-if {$markers > 0} {
-  write_db $backend/eco_failed.odb
-  exit 1
-}
+eco_detailed_route $block $backend/eco_drc.rpt $backend/eco_failed.odb
 
 # antennas
 set antenna_violations [check_antennas -report_file $backend/eco_antenna.rpt]
@@ -334,7 +203,7 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R
 connect_supplies
 check_placement -verbose
 
-write_db $backend/eco.odb
-write_def $backend/eco.def
+write_db $backend/eco_routed.odb
 
-# The timing after repair is reported by the finish stage, on its own extraction.
+# The hold pass (flow/hold.tcl) repairs hold again on the extraction of these wires; the timing after it is reported by
+# the finishing stage, on its own extraction.

@@ -1,0 +1,116 @@
+# Hold pass of the ECO stage, on the extraction of the rerouted wires
+# The ECO stage repairs hold with a 15 ps margin on the extraction of the routing stage's wires, then takes the wires
+# off every signal net and routes them again, which moves the hold slack of short paths: in run signoff-09 the worst
+# hold at FF came out at +0.3 ps, under the 5 ps kept inside the block for flat chip timing. This pass reads the
+# extraction of the rerouted wires (flow/extract.tcl, in a session of its own, with the rules that the finishing stage
+# and sign-off use), repairs hold in both modes to its margin with buffers, and routes again only the nets of the new
+# cells and of the cells abutting them (flow/eco_route.tcl). When nothing lies under the margin, the database is
+# written on unchanged.
+set backend $::env(BUILD_BACKEND)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(NUM_CORES)
+
+# corners
+define_corners slow fast
+set sram_masters {fakeram7_2048x39 fakeram7_256x256 fakeram_256x128}
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz]] 0]
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach master $sram_masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+  }
+}
+read_db $backend/eco_routed.odb
+set block [ord::get_db_block]
+source flow/eco_route.tcl
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+read_spef -corner slow $backend/eco_routed.spef
+read_spef -corner fast $backend/eco_routed.spef
+
+# The margin keeps 5 ps for flat chip timing and 3 ps for the change that the route of the new cells' nets brings;
+# on signoff-09's ECO database the pass repaired the worst hold at FF from 0.3 ps to 8.4 ps, and the finishing stage's
+# extraction read the same 8.4 ps (run hold-01).
+set hold_margin 8
+
+# worst hold of both modes at both corners, and setup, in ps
+proc report_slack {label} {
+  global backend
+  set report [open $backend/hold_report.txt a]
+  set worst_hold 1e9
+  foreach mode {func shift} {
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+    foreach corner {slow fast} {
+      set scene [sta::find_scene $corner]
+      set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+      set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+      set worst_hold [expr {min($worst_hold, $hold)}]
+      set line [format "%-8s %-5s %-4s setup WNS %7.1f ps  hold WNS %7.1f ps" $label $mode $corner $setup $hold]
+      puts $line
+      puts $report $line
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set line [format "%-8s capacitance violations %d" $label [sta::max_capacitance_violation_count]]
+  puts $line
+  puts $report $line
+  close $report
+  return $worst_hold
+}
+
+file delete $backend/hold_report.txt
+if {[report_slack before] >= $hold_margin} {
+  puts "no hold slack under $hold_margin ps; the database is kept as it is"
+  write_db $backend/eco.odb
+  write_def $backend/eco.def
+  exit
+}
+
+# repair, in the shift mode and then in the functional mode, as sign-off checks both
+set old_masters [eco_masters $block]
+remove_fillers
+global_route -start_incremental -allow_congestion
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+report_slack repaired
+set changed [eco_legalize $block $old_masters]
+
+# route of the new cells' nets and their neighbours'
+eco_index_rows $block
+set touched {}
+foreach inst $changed {
+  lappend touched {*}[neighbour_nets $inst]
+}
+puts "nets rerouted: [unroute [lsort -unique $touched]] of [llength [$block getNets]]"
+global_route -end_incremental -allow_congestion -congestion_report_file $backend/hold_congestion.rpt
+eco_detailed_route $block $backend/hold_drc.rpt $backend/hold_failed.odb
+
+# antennas
+set antenna_violations [check_antennas -report_file $backend/hold_antenna.rpt]
+puts "antenna violations: $antenna_violations"
+if {$antenna_violations > 0} {
+  exit 1
+}
+
+# fill
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+  FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+connect_supplies
+check_placement -verbose
+
+write_db $backend/eco.odb
+write_def $backend/eco.def
