@@ -217,3 +217,8 @@ The clock section was rewritten with an insertion budget and a changed build (tr
      - high
      - The ECO stage ties supply pins with dont-touch instances freed, makes its clock changes inside the incremental mode, and fails on any net of two or more pins without wires.
      - sign-off's grid and lvs checks in the closing run signoff-09; ``flow/unrouted_nets.tcl`` fails on the database of signoff-09's second attempt
+   * - C18
+     - Found in run signoff-09, not in the review: the ECO stage repairs hold to 15 ps on the extraction of the routing stage's wires, but its reroute of every net moves short paths, and the worst hold at FF came out at +0.3 ps, under the 5 ps kept inside the block for flat chip timing.
+     - medium
+     - A hold pass after the reroute, on the extraction of the rerouted wires, repairs hold in both modes to 8 ps and reroutes only the nets of its new cells and their neighbours.
+     - run hold-01 on signoff-09's ECO database: +8.4 ps at FF with 5 buffers, setup unchanged; not yet built by a whole run
