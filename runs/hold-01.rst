@@ -69,7 +69,11 @@ has none under 10 ps. Setup at SS is unchanged.
 
 The pass is committed as the last step of the ECO stage in commit 0f38222 (``flow/hold.tcl``, recipe in
 ``flow/backend.mk``), which also moves the ECO repair's legalizing, rerouting and supply procedures into
-``flow/eco_route.tcl`` for both to use. The ECO repair has not run since that move. The pass was not part of release 1.0
+``flow/eco_route.tcl`` for both to use. The ECO repair after that move was run on signoff-09's routing database with
+three threads as far as the start of its detailed route, and stopped there by pid: it planned and made the same
+changes as signoff-09 (9 delay stages in and 91 out, 30 slew buffers, 6 resized cells, 234 and 664 hold buffers, 943
+cells) and took the wires off the same 70,981 of 71,920 signal nets; its detailed route, the procedure that the hold
+pass ran to the end above, was not run again. The pass was not part of release 1.0
 (run release-1.0), started earlier at commit e85fff3; that run's routing stage gave a database identical
 to signoff-09's, so this run started from the database that the release's own ECO repair builds. The next whole run is
 the first to build the pass.
