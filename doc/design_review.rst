@@ -51,12 +51,12 @@ The architecture was reviewed before any design work by reviewers who had no par
      - Read as a flop row in front of the macro, edge 2 added a cycle, 3,440 flops and short hold paths.
      - high as read
      - The macro's own input register is edge 2, and the arbiter drives the pins from the stations. About 1,100 hold buffers are budgeted for the macro inputs.
-     - cell count of the placed netlist (run flow-04); the per-bank latency check (four cycles for all 20 banks, every stage with positive slack at SS on the extraction, run signoff-09); hold at FF met in both modes, worst +0.3 ps on a scan input of range bank 2 (run signoff-09), under the 5 ps kept for flat chip timing
+     - cell count of the placed netlist (run flow-04); the per-bank latency check (four cycles for all 20 banks, every stage with positive slack at SS on the extraction, runs signoff-09 and release-1.0); hold at FF met in both modes, worst +0.3 ps on a scan input of range bank 2 (runs signoff-09 and release-1.0), under the 5 ps kept for flat chip timing
    * - R9
      - The farthest sinks are about 605 um of route from the northwest pin, which puts insertion at 349 to 379 ps with LVT buffers against the 350 ps limit.
      - medium
      - SLVT trunk and cluster buffers, and a 300 ps aim for the first tree.
-     - own check ``clock-report``; still open: 368.1 ps at SS routed after the ECO stage's balance on the extraction (run signoff-09), against 403.2 ps at global route under the trunk rule (run clock-03), 435.3 ps routed before that balance (run route-04), 458.9 ps routed in signoff-04 and 511 ps with the stock tree (run route-01b)
+     - own check ``clock-report``; still open: 368.1 ps at SS routed after the ECO stage's balance on the extraction (runs signoff-09 and release-1.0), against 403.2 ps at global route under the trunk rule (run clock-03), 435.3 ps routed before that balance (run route-04), 458.9 ps routed in signoff-04 and 511 ps with the stock tree (run route-01b)
    * - R10
      - The range row written as {list, word index [3]} read as two bits and addressed four rows.
      - low
@@ -71,7 +71,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - Under a hand-built trunk the tree builder does not balance gated branches (a recorded ASAP7 case: 72 gates, 84 ps of skew against 25 ps with the stock tree).
      - medium
      - Each clock gate sits directly under one trunk tap, and its gated net is listed with the tap nets.
-     - own check ``clock-report`` over flop and SRAM clock pins; gates are cloned and built as leaves by the stage itself; skew 44.4 ps at SS routed (run signoff-09), against 122.4 ps routed before the ECO stage's balance (run route-04), 106.7 ps in signoff-04 and 241 ps with the stock tree (run route-01b)
+     - own check ``clock-report`` over flop and SRAM clock pins; gates are cloned and built as leaves by the stage itself; skew 44.4 ps at SS routed (runs signoff-09 and release-1.0), against 122.4 ps routed before the ECO stage's balance (run route-04), 106.7 ps in signoff-04 and 241 ps with the stock tree (run route-01b)
    * - R13
      - A one-bit operation, the key, the modem index and 18 bits of lease data made 95 bits, so lease bit 95 was never read.
      - low
@@ -81,7 +81,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - Every macro input needs 50 ps of hold, and the 3,228 write-data pins are driven from the broadcast bus, which is short near the learn unit; the budget counted only the address and enable pins.
      - low
      - 1,000 to 3,000 hold buffers are budgeted, and the macro clock pins may be clocked up to 30 ps ahead of the register leaves. Lanes and the group table scale with the number of lanes.
-     - hold at FF met in both modes on the sign-off extraction, worst +0.3 ps at a scan input of range bank 2 (run signoff-09)
+     - hold at FF met in both modes on the sign-off extraction, worst +0.3 ps at a scan input of range bank 2 (runs signoff-09 and release-1.0); +8.4 ps with the ECO stage's hold pass on the same database (run hold-01, case C18)
    * - S1
      - A lease add for a key already stored had no defined result. Read as a key-and-modem match, an add (K, M2) after (K, M1) filled the second entry and M1 kept passing; a late delete (K, M1) read as a key match removed M2's lease.
      - high
@@ -101,7 +101,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - The output budget counts clock insertion against the verdict outputs. A register at the spine leaves about 160 um of wire to the east edge, and with 300 to 350 ps of insertion only 30 to 80 ps remain for clock-to-output, the wire and OCV.
      - medium
      - The verdict output registers sit at the east end of their row gap, on that gap's clock branch, with a pipeline register from the spine in front of them.
-     - output setup and hold pass with the trunk at every corner: output setup +46.6 ps at SS on ``verdict_data[26]``, port-register skew 15.8 ps at SS (run signoff-09)
+     - output setup and hold pass with the trunk at every corner: output setup +46.6 ps at SS on ``verdict_data[26]``, port-register skew 15.8 ps at SS (runs signoff-09 and release-1.0)
 
 Review of the clock tree change
 -------------------------------
@@ -121,7 +121,7 @@ The clock tree as built (cloned clock gates, taps balanced to the latest, macro 
      - About 500 um of trunk and repeaters reach the tap of rb7. At 33 to 41 ps a 90 um SLVT stage, that is 185 to 228 ps to the tap, and the clone adds 28 to 33 ps, which leaves 89 to 137 ps under the tap against the 350 ps limit.
      - high
      - An insertion budget in the specification, the trunk on M6 and M7 under its own rule, row-gap branches and one level under each tap. The limit is still missed: 403.2 ps at SS at global route under the rule (run clock-03), 441.2 ps without it (run route-03), and the routing stage takes the rule off (case C15).
-     - own check ``clock-report`` in ``make signoff``; listed in signoff/pending with 368.1 ps at SS (run signoff-09)
+     - own check ``clock-report`` in ``make signoff``; listed in signoff/pending with 368.1 ps at SS (runs signoff-09 and release-1.0)
    * - C2
      - A gated register's clock arrives one ICGx5 delay (27 to 33 ps at SS) after an ungated register on the same leaf net. If taps were matched at the tap net, register arrivals could differ by far more than 80 ps.
      - high
@@ -131,7 +131,7 @@ The clock tree as built (cloned clock gates, taps balanced to the latest, macro 
      - The macro clock pins are hung after balancing with a BUFx12f and a BUFx4 (61 to 68 ps at SS), so a macro pin can lead or trail the registers by more than the skew limit, and the lead eats into the station-to-macro setup.
      - high
      - Each SRAM clock pin has a BUFx12f leaf of its own under a level-1 buffer of its tap and is balanced with that tap's registers; it arrives 0 to 7.4 ps ahead of the latest sink of its level-1 group at the tree stage (run clock-03, attempt 3).
-     - own checks ``clock-report`` and ``latency`` in run signoff-09 (SRAM pins within the 44.4 ps skew; four-cycle reads on every bank)
+     - own checks ``clock-report`` and ``latency`` in runs signoff-09 and release-1.0 (SRAM pins within the 44.4 ps skew; four-cycle reads on every bank)
    * - C4
      - A shift from an ungated flop into a gated one on the same leaf captures 17 to 20 ps late at FF, and the hop fails hold by up to 5 ps.
      - low

@@ -65,7 +65,7 @@ The IR-drop limit is 3% on each rail at the block level, counting 3.0 mW for eac
 Hand-off views
 --------------
 
-``make views`` writes one file for each view from the routed database into ``build/backend/views``, and ``make signoff`` builds them after its checks. The views described here were made by run signoff-09 (commit fd6a42a for the ECO stage and after, c648e25 before it).
+``make views`` writes one file for each view from the routed database into ``build/backend/views``, and ``make signoff`` builds them after its checks. The views described here were made by release 1.0 (run release-1.0, commit e85fff3); those of run signoff-09 were the same, arcs included.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ Each timing view is written in a session with only its corner loaded, because wi
 
 The views are compared with flat timing on the path from ``desc_valid`` to its first register. The path is timed at each corner with the same port constraints in two ways: through the view, in a top level that holds one instance of it, and flat, on the block's netlist and SPEF. Both carry BUFx2_ASAP7_75t_R on ``core_clk`` and ``desc_valid``, 400 ps and 0 ps of input delay and the uncertainty of the functional mode, and each is timed with the functional derates (0.95 early, 1.05 late) and without them.
 
-.. list-table:: View minus flat slack on ``desc_valid`` to its first register, views written from the routed database of run signoff-09 (commit fd6a42a)
+.. list-table:: View minus flat slack on ``desc_valid`` to its first register, views written from the routed database of release 1.0 (run release-1.0, commit e85fff3)
    :header-rows: 1
 
    * - corner
@@ -121,6 +121,6 @@ The views are compared with flat timing on the path from ``desc_valid`` to its f
 
 Without derates the views agree with flat timing within a few ps. With them, the views read both setup and hold better than flat timing, by 13.6 to 24.8 ps, about 5% to 7% of the clock insertion delay, because ``write_timing_model`` leaves the derates out of the arcs. A top level that times the block through its views must therefore keep that margin at the block's ports, or time the block flat. The views of run signoff-04, which were written with the port drivers, read setup 29.9 ps and hold 19.5 ps better than flat timing at SS with the derates.
 
-``core_clk`` is timed with BUFx2_ASAP7_75t_R driving the port, as in sign-off. On the routed database of run signoff-09 that driver gives a late transition (10% to 90%) of 26.4 ps rising and 21.9 ps falling at SS, and 13.3 ps and 12.1 ps at FF (26.8, 22.2, 13.5 and 12.3 ps in runs signoff-04 and signoff-06). These are the slews of the port in a flat timing session with the block's SPEF, and the first trunk buffer sees the same edge within 0.1 ps. The insertion delay and skew in the README are measured with this edge, so the chip's clock spine must deliver ``core_clk`` with a transition no slower than these, or add the difference to the block's insertion delay. The timing views assume an ideal edge at the port.
+``core_clk`` is timed with BUFx2_ASAP7_75t_R driving the port, as in sign-off. On the routed database of release 1.0 (run release-1.0, the same as signoff-09's) that driver gives a late transition (10% to 90%) of 26.4 ps rising and 21.9 ps falling at SS, and 13.3 ps and 12.1 ps at FF (26.8, 22.2, 13.5 and 12.3 ps in runs signoff-04 and signoff-06). These are the slews of the port in a flat timing session with the block's SPEF, and the first trunk buffer sees the same edge within 0.1 ps. The insertion delay and skew in the README are measured with this edge, so the chip's clock spine must deliver ``core_clk`` with a transition no slower than these, or add the difference to the block's insertion delay. The timing views assume an ideal edge at the port.
 
 Until the block is signed off, the README lists what is open. Figures that rest on the fakeram macros' typical-only Liberty are estimates.

@@ -445,7 +445,7 @@ Without the width credit the margin falls to about 8 ps. As built, a trunk stage
 
 The routing stage takes ``clock_trunk`` off every trunk, branch, splitter and feed net before its global route. Under the rule the first global route took 26 minutes against 3.5, the router still dropped the rule on congested feeds at the top channel, and every incremental update of the repair ran three to six times slower: 4.4 s for each hold buffer against 0.8 s, about 3.5 hours for the stage's 3,000 hold buffers (runs signoff-07, signoff-08 and route-03). Double spacing on M6 and M7 alone gains no delay (run route-03, t5); the rule's gain is the layer that its M4 and M5 spacing forces. Without the rule the tree reads 441.2 ps of insertion and 55.8 ps of skew at SS on the global route, against 403.2 ps and 39.7 ps under it, so balancing, which is measured on a route under the rule, no longer matches the routes that the routing stage gives: routed, with most of the trunk wire on M4, the tree reads 435.3 ps and 122.4 ps at SS (run route-04). The routing stage lists every trunk, branch, splitter and feed net with its wire length on each layer in ``trunk_layers.txt``, with the share on M6 and M7; this is a record, not a check.
 
-The ECO stage therefore balances the taps again on the extraction of the routed wires, before its repair. The global-route estimate uses the platform's layer values, a correlation over signal nets, and reads the trunk and feed wires at about twice the delay that the extraction gives them: the resistance agrees, but the extracted capacitance of most trunk and feed nets is less than half the estimate's, and the error grows with the number of stages in front of a tap, so on the routed database of run route-04 the taps arrived 1.9 to 74.1 ps earlier than at global route, the far east taps most (run clock-04). Below the taps the two agree within 13 ps. The step takes each group of sinks as it would arrive without its delay stages, makes the latest of these the target, and sets the stages in front of each tap and level-1 buffer by the same rule as the tree stage, with each chain's own measured stage delay. New stages are legalized with the repair's cells, and the port budgets are read again from the moved mean arrival. The tree stage's balance on the estimate stays as the first setting, which the ECO stage corrects. The ECO stage makes these changes inside the router's incremental mode, so that every net it creates is routed. In the closing run signoff-09 the step set 9 stages in and took 91 out, and the routed tree read 368.1 ps of insertion and 44.4 ps of skew at SS (265.0 ps and 51.2 ps at FF): skew is inside its limit and insertion 18.1 ps over.
+The ECO stage therefore balances the taps again on the extraction of the routed wires, before its repair. The global-route estimate uses the platform's layer values, a correlation over signal nets, and reads the trunk and feed wires at about twice the delay that the extraction gives them: the resistance agrees, but the extracted capacitance of most trunk and feed nets is less than half the estimate's, and the error grows with the number of stages in front of a tap, so on the routed database of run route-04 the taps arrived 1.9 to 74.1 ps earlier than at global route, the far east taps most (run clock-04). Below the taps the two agree within 13 ps. The step takes each group of sinks as it would arrive without its delay stages, makes the latest of these the target, and sets the stages in front of each tap and level-1 buffer by the same rule as the tree stage, with each chain's own measured stage delay. New stages are legalized with the repair's cells, and the port budgets are read again from the moved mean arrival. The tree stage's balance on the estimate stays as the first setting, which the ECO stage corrects. The ECO stage makes these changes inside the router's incremental mode, so that every net it creates is routed. In the closing run signoff-09 and in release 1.0 (run release-1.0) the step set 9 stages in and took 91 out, and the routed tree read 368.1 ps of insertion and 44.4 ps of skew at SS (265.0 ps and 51.2 ps at FF): skew is inside its limit and insertion 18.1 ps over.
 
 Power grid
 ~~~~~~~~~~
