@@ -87,20 +87,27 @@ clock-report-bad: $(BUILD_BACKEND)/eco.odb
 
 # hand-off views
 VIEWS = $(BUILD_BACKEND)/views
-VIEW_FILES = $(addprefix $(VIEWS)/,sav.gds sav.lef sav_slow.lib sav_fast.lib sav.v sav_physical.v sav_slow.spef \
-	sav_fast.spef sav_func.sdc sav_shift.sdc func.sdc shift.sdc view_arcs_slow.txt view_arcs_fast.txt)
+VIEW_FILES = $(addprefix $(VIEWS)/,sav.gds sav.lef sav_slow_late.lib sav_slow_early.lib sav_fast_late.lib \
+	sav_fast_early.lib sav.v sav_physical.v sav_slow.spef sav_fast.spef sav_func.sdc sav_shift.sdc func.sdc shift.sdc \
+	view_arcs_slow.txt view_arcs_fast.txt)
 STA = taskset -c $(CPUS) sta -no_init -no_splash -exit -threads $(NUM_CORES)
 
 views: $(VIEW_FILES)
 
-$(VIEWS)/sav_slow.lib $(VIEWS)/sav.lef $(VIEWS)/sav_func.sdc $(VIEWS)/sav_physical.v &: $(BUILD_BACKEND)/final.gds \
-		flow/views.tcl constraints/func.sdc
+$(VIEWS)/sav_slow_nominal.lib $(VIEWS)/sav.lef $(VIEWS)/sav_func.sdc $(VIEWS)/sav_physical.v &: \
+		$(BUILD_BACKEND)/final.gds flow/views.tcl constraints/func.sdc
 	@mkdir -p $(VIEWS)
 	CORNER=slow $(OPENROAD) -log $(VIEWS)/slow.log flow/views.tcl
 
-$(VIEWS)/sav_fast.lib: $(BUILD_BACKEND)/final.gds flow/views.tcl constraints/func.sdc
+$(VIEWS)/sav_fast_nominal.lib: $(BUILD_BACKEND)/final.gds flow/views.tcl constraints/func.sdc
 	@mkdir -p $(VIEWS)
 	CORNER=fast $(OPENROAD) -log $(VIEWS)/fast.log flow/views.tcl
+
+# late and early views from the nominal one and flat timing with the derates
+$(VIEWS)/sav_%_late.lib $(VIEWS)/sav_%_early.lib: $(VIEWS)/sav_%_nominal.lib $(BUILD_BACKEND)/final.gds \
+		flow/view_derates.tcl
+	CORNER=$* $(STA) flow/view_derates.tcl > $(VIEWS)/view_derates_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS)/view_derates_$*.log; rm -f $(VIEWS)/sav_$*_late.lib $(VIEWS)/sav_$*_early.lib; exit 1; }
 
 $(VIEWS)/sav_shift.sdc: $(BUILD_BACKEND)/final.gds flow/views.tcl constraints/shift.sdc
 	@mkdir -p $(VIEWS)
@@ -122,10 +129,17 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# view against flat timing, one port arc each for setup and hold
-$(VIEWS)/view_arcs_%.txt: $(VIEWS)/sav_%.lib $(BUILD_BACKEND)/final.gds scripts/view_arcs.tcl
-	CORNER=$* $(STA) scripts/view_arcs.tcl > $(VIEWS)/view_arcs_$*.log 2>&1 \
+# views against flat timing, three port arcs for setup and hold
+$(VIEWS)/view_arcs_%.txt: $(VIEWS)/sav_%_late.lib $(VIEWS)/sav_%_early.lib $(BUILD_BACKEND)/final.gds \
+		scripts/view_arcs.tcl
+	CORNER=$* LIMIT_PS=10 $(STA) scripts/view_arcs.tcl > $(VIEWS)/view_arcs_$*.log 2>&1 \
 		|| { tail -20 $(VIEWS)/view_arcs_$*.log; rm -f $@; exit 1; }
+
+# the same comparison on the nominal view must fail
+.PHONY: view-arcs-bad
+view-arcs-bad: $(VIEWS)/sav_slow_nominal.lib $(BUILD_BACKEND)/final.gds scripts/view_arcs.tcl
+	! CORNER=slow LIMIT_PS=10 VIEW_LATE=$< VIEW_EARLY=$< RESULT=$(VIEWS)/view_arcs_slow_nominal.txt $(STA) \
+		scripts/view_arcs.tcl > $(VIEWS)/view_arcs_slow_nominal.log 2>&1
 
 # floorplan note: bank placement, latency, clock, grid and pins measured on the routed database, and its picture
 # The latency table is written even when a bank misses, so that the note shows the miss.

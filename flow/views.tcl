@@ -41,10 +41,10 @@ if {$mode eq "shift"} {
   exit
 }
 
-# timing view
-# write_timing_model leaves the derates out of the arcs, so the view reads setup and hold better than flat timing by
-# the derate of the clock tree. view_arcs_*.txt gives the figure at each corner.
-write_timing_model -library_name sav_$corner -cell_name sav $views/sav_$corner.lib
+# nominal timing view
+# write_timing_model leaves the derates out of the arcs. flow/view_derates.tcl writes the late and early views from
+# this one.
+write_timing_model -library_name sav_${corner}_nominal -cell_name sav $views/sav_${corner}_nominal.lib
 
 # abstract, resolved constraints and netlist with the physical cells, once
 if {$corner eq "slow"} {
