@@ -96,12 +96,63 @@ proc violations {} {
   return $count
 }
 
+# insertion and skew of core_clk at the flops and SRAMs, as the clock check measures them
+# After the balance, the nets that it changed have no extraction until they are routed.
+proc report_clock {label} {
+  global block backend
+  sta::worst_slack_cmd max
+  set latest {}
+  set earliest {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
+      set pin [sta::find_pin "[$inst getName]/CLK"]
+    } elseif {[$master isBlock]} {
+      set pin [sta::find_pin "[$inst getName]/clk"]
+    } else {
+      continue
+    }
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set times {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ core_clk \^ \(clock prop} [$path tag] -> corner]} {
+        set time [expr {1e12 * [$path arrival]}]
+        if {![dict exists $times $corner] || $time > [dict get $times $corner]} {
+          dict set times $corner $time
+        }
+      }
+    }
+    $paths finish
+    dict for {corner time} $times {
+      if {![dict exists $latest $corner] || $time > [dict get $latest $corner]} {
+        dict set latest $corner $time
+      }
+      if {![dict exists $earliest $corner] || $time < [dict get $earliest $corner]} {
+        dict set earliest $corner $time
+      }
+    }
+  }
+  set report [open $backend/eco_report.txt a]
+  foreach corner {slow fast} {
+    set line [format "%-8s %-5s clock insertion %6.1f ps  skew %6.1f ps" $label $corner [dict get $latest $corner] \
+      [expr {[dict get $latest $corner] - [dict get $earliest $corner]}]]
+    puts $line
+    puts $report $line
+  }
+  close $report
+}
+
 file delete $backend/eco_report.txt
 read_parasitics
 report_violations before
+report_clock before
 
-# cells before the clock balance and repair
+# cells, connections and clock wires before the clock balance and repair
 set old_masters [eco_masters $block]
+set old_connections [eco_connections $block]
+set old_clock_wires [clock_wires $block]
 
 # clock balance on the extraction (flow/clock_balance.tcl), planned here and applied in the router's incremental mode
 source flow/clock_balance.tcl
@@ -120,7 +171,7 @@ utl::redirectFileEnd
 
 # repair
 # Slew is repaired with the scan enable free, so that its tree reaches every clock gate's and flop's test enable
-# within the limit. Its margin of 15% covers the full reroute that follows: after a repair with a 5% margin, the test
+# within the limit. Its margin of 15% covers the reroute that follows: after a repair with a 5% margin, the test
 # enables of two gates' clones read up to 333 ps against the limit of 320 ps (run signoff-06). Setup is repaired in
 # functional mode, and hold in the shift mode and then in functional mode, as sign-off checks both. Congestion is
 # allowed from the start of the incremental mode, as in the routing stage (run signoff-07).
@@ -129,6 +180,7 @@ global_route -start_incremental -allow_congestion
 balance_hold 0
 balance_apply $balance_plan
 balance_hold 1
+report_clock balanced
 
 # The port budgets count from the mean clock arrival, which the balance moves.
 if {[llength $balance_plan]} {
@@ -147,22 +199,18 @@ repair_timing -hold -hold_margin $hold_margin
 set changed [eco_legalize $block $old_masters]
 
 # reroute
-# The default takes the wires off every signal net and routes them again on the incremental guides, which converges
-# as the routing stage does (run signoff-04). ECO_ROUTE=incremental reroutes only the touched nets instead. That route
-# has restarted on lost pin access three times on this block (runs eco-04 and signoff-05), and a full route started
-# in the same session after it stalled at 4,304 markers, so an incremental route that fails stops the stage, and the
-# stage is then run again with the default.
-set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "full"}]
+# Only the nets that the balance and the repair changed lose their wires, with those of the routing stage's own
+# markers. Every other net keeps its wires, clock nets included, so that the balance measured on their extraction holds
+# after the route and a later change can keep to the metal. On release 1.0's routed database this routed 1,918 nets to
+# no marker in seven passes (run eco-05). ECO_ROUTE=full takes the wires off every signal net instead. It is the
+# fallback for a database on which the incremental route stops the stage, and it gives up the kept clock wires.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
 if {$route_mode ni {full incremental}} {
   puts "ECO_ROUTE must be full or incremental, not $route_mode"
   exit 1
 }
 
-eco_index_rows $block
-set touched {}
-foreach inst $changed {
-  lappend touched {*}[neighbour_nets $inst]
-}
+set touched [eco_changed_nets $block $old_connections $changed]
 
 # The nets of markers that the routing stage left are rerouted too, since an incremental route does not touch them.
 set marker_file [open $backend/route_drc.rpt]
@@ -183,12 +231,30 @@ if {$route_mode eq "full"} {
     }
   }
 }
-set rerouted [unroute [lsort -unique $touched]]
-puts "nets rerouted: $rerouted of [llength [$block getNets]]"
+set touched [lsort -unique $touched]
+set unrouted [unroute $touched]
+set signal_nets [llength [lsearch -all -not [lmap net [$block getNets] {$net isSpecial}] 1]]
+set clock_nets [llength [lsearch -all [lmap net [$block getNets] {$net getSigType}] CLOCK]]
+puts "nets rerouted: [llength $touched] of $signal_nets signal nets ($unrouted had wires),\
+  clock nets [clock_net_count $touched] of $clock_nets"
 global_route -end_incremental -allow_congestion -congestion_report_file $backend/eco_congestion.rpt
 write_db $backend/eco_global_route.odb
 
 eco_detailed_route $block $backend/eco_drc.rpt $backend/eco_failed.odb
+
+# Clock nets that the stage kept can still be ripped up by the router where they share a marker with a changed net.
+set skipped {}
+foreach net $touched {
+  dict set skipped [$net getName] 1
+}
+foreach name [dict keys $old_clock_wires] {
+  if {[$block findNet $name] eq "NULL"} {
+    dict set skipped $name 1
+  }
+}
+set kept [llength [lmap name [dict keys $old_clock_wires] {expr {[dict exists $skipped $name] ? [continue] : $name}}]]
+set moved [clock_wires_changed $block $old_clock_wires $skipped]
+puts "clock nets kept: $kept, rerouted by the router all the same: [llength $moved] [lrange $moved 0 9]"
 
 # antennas
 set antenna_violations [check_antennas -report_file $backend/eco_antenna.rpt]

@@ -12,6 +12,26 @@ proc eco_masters {block} {
   return $masters
 }
 
+# pins of every signal net before a repair
+proc eco_connections {block} {
+  set connections {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set connections [$net getName] [eco_net_pins $net]
+  }
+  return $connections
+}
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 # legalize new and resized cells
 # Unchanged cells are locked while the new and resized ones are legalized, so that only those move. Returns the new
 # and resized cells.
@@ -37,41 +57,29 @@ proc eco_legalize {block old_masters} {
   return $changed
 }
 
-# touched nets
-# A net loses its wires when a pin on it belongs to a new or resized cell, or to an unchanged cell that abuts one,
-# whose pin access the new neighbour can change. Every other net keeps its wires and the router's patches on them.
-proc eco_index_rows {block} {
-  global eco_rows eco_touching
-  set eco_rows {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
-    dict lappend eco_rows [[$inst getBBox] yMin] $inst
-  }
-  set eco_touching [expr {[$block getDbUnitsPerMicron] / 10}]
-}
-proc neighbour_nets {inst} {
-  global eco_rows eco_touching
-  set box [$inst getBBox]
-  set cells [list $inst]
-  if {[dict exists $eco_rows [$box yMin]]} {
-    foreach other [dict get $eco_rows [$box yMin]] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] >= [$box xMin] - $eco_touching && [$other_box xMin] <= [$box xMax] + $eco_touching} {
-        lappend cells $other
-      }
+# changed nets
+# A net is changed when it is new, when its pins differ from before the repair, or when it reaches a new or resized
+# cell. Every other net keeps its wires and the router's patches on them, the clock nets among them.
+proc eco_changed_nets {block old_connections changed} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $old_connections $name] || [dict get $old_connections $name] ne [eco_net_pins $net]} {
+      dict set nets $name $net
     }
   }
-  set nets {}
-  foreach cell $cells {
-    foreach iterm [$cell getITerms] {
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
+        dict set nets [$net getName] $net
       }
     }
   }
-  return $nets
+  return [dict values $nets]
 }
+
 proc unroute {nets} {
   set count 0
   foreach net $nets {
@@ -83,14 +91,67 @@ proc unroute {nets} {
   return $count
 }
 
+proc clock_net_count {nets} {
+  set count 0
+  foreach net $nets {
+    incr count [expr {[$net getSigType] eq "CLOCK"}]
+  }
+  return $count
+}
+
+# shapes of every clock net's wire, to show which ones the router took up
+proc wire_shapes {wire} {
+  set items {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lappend items "[[$decoder getLayer] getName] [$decoder getPoint]"
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend items [[$decoder getTechVia] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend items [[$decoder getVia] getName]
+    }
+  }
+  return [lsort $items]
+}
+proc clock_wires {block} {
+  set shapes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    dict set shapes [$net getName] [wire_shapes [$net getWire]]
+  }
+  return $shapes
+}
+
+# Returns the clock nets of old_shapes, apart from those in skipped, whose wire has changed or gone.
+proc clock_wires_changed {block old_shapes skipped} {
+  set moved {}
+  dict for {name shapes} $old_shapes {
+    if {[dict exists $skipped $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_shapes [$net getWire]] ne $shapes} {
+      lappend moved $name
+    }
+  }
+  return $moved
+}
+
 # detailed route
-# The router stops (DRT-1231) when a pin has lost its access next to a new cell, which an incremental route meets.
-# The nets of that pin's cell and of the cells abutting it lose their wires as well, since their wires can block the
-# access, and the route runs again, up to three times. The router prints its marker count after each pass.
+# The router's markers after each pass are printed on one line when the route ends. It stops with DRT-1231 when it
+# rips up an unchanged net whose pin has no access point; the nets of those pins then lose their wires, and the route
+# runs again, twice at most.
 proc eco_route_pass {drc_report} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1}]
   set route_log [utl::teeStringEnd]
+  set markers {}
+  foreach line [split $route_log \n] {
+    if {[regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> count]} {
+      lappend markers $count
+    }
+  }
+  puts "markers after each pass: [join $markers {, }]"
   if {!$failed} {
     return {}
   }
@@ -98,8 +159,8 @@ proc eco_route_pass {drc_report} {
   foreach line [split $route_log \n] {
     if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
       set iterm [[ord::get_db_block] findITerm $pin_name]
-      if {$iterm ne "NULL"} {
-        lappend nets {*}[neighbour_nets [$iterm getInst]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
       }
     }
   }
@@ -109,17 +170,18 @@ proc eco_route_pass {drc_report} {
   return [lsort -unique $nets]
 }
 
-# The stage fails, with the database written to failed_db, when the route stops on pin access, leaves a marker or
-# leaves a net of two or more pins without wires.
+# The stage fails, with the database written to failed_db, when the route stops on pin access a third time, leaves a
+# marker or leaves a net of two or more pins without wires.
 proc eco_detailed_route {block drc_report failed_db} {
   set blocked {}
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
     set blocked [eco_route_pass $drc_report]
     if {$blocked eq {} || $blocked eq "stopped"} break
-    puts "nets around pins without access rerouted: [unroute $blocked] of [llength $blocked]"
+    puts "nets of pins without access rerouted: [unroute $blocked] of [llength $blocked],\
+      clock nets [clock_net_count $blocked]"
   }
   if {$blocked ne {}} {
-    puts "detailed route stopped on pin access: [llength $blocked] nets"
+    puts "detailed route stopped: $blocked"
     write_db $failed_db
     exit 1
   }

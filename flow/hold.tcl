@@ -1,11 +1,10 @@
 # Hold pass of the ECO stage, on the extraction of the rerouted wires
-# The ECO stage repairs hold with a 15 ps margin on the extraction of the routing stage's wires, then takes the wires
-# off every signal net and routes them again, which moves the hold slack of short paths: in run signoff-09 the worst
-# hold at FF came out at +0.3 ps, under the 5 ps kept inside the block for flat chip timing. This pass reads the
-# extraction of the rerouted wires (flow/extract.tcl, in a session of its own, with the rules that the finishing stage
-# and sign-off use), repairs hold in both modes to its margin with buffers, and routes again only the nets of the new
-# cells and of the cells abutting them (flow/eco_route.tcl). When nothing lies under the margin, the database is
-# written on unchanged.
+# The ECO stage repairs hold with a 15 ps margin on the extraction of the routing stage's wires and then routes the nets
+# that it changed, which moves the hold slack of short paths: in run signoff-09, after a reroute of every signal net,
+# the worst hold at FF came out at +0.3 ps, under the 5 ps kept inside the block for flat chip timing. This pass reads
+# the extraction of the rerouted wires (flow/extract.tcl, in a session of its own, with the rules that the finishing
+# stage and sign-off use), repairs hold in both modes to its margin with buffers, and routes again only the nets that
+# the new cells changed (flow/eco_route.tcl). When nothing lies under the margin, the database is written on unchanged.
 set backend $::env(BUILD_BACKEND)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(NUM_CORES)
@@ -80,6 +79,7 @@ if {[report_slack before] >= $hold_margin} {
 
 # repair, in the shift mode and then in the functional mode, as sign-off checks both
 set old_masters [eco_masters $block]
+set old_connections [eco_connections $block]
 remove_fillers
 global_route -start_incremental -allow_congestion
 set_case_analysis 1 [get_ports scan_en]
@@ -89,13 +89,10 @@ repair_timing -hold -hold_margin $hold_margin
 report_slack repaired
 set changed [eco_legalize $block $old_masters]
 
-# route of the new cells' nets and their neighbours'
-eco_index_rows $block
-set touched {}
-foreach inst $changed {
-  lappend touched {*}[neighbour_nets $inst]
-}
-puts "nets rerouted: [unroute [lsort -unique $touched]] of [llength [$block getNets]]"
+# route of the changed nets
+set touched [eco_changed_nets $block $old_connections $changed]
+puts "nets rerouted: [llength $touched] of [llength [$block getNets]] ([unroute $touched] had wires),\
+  clock nets [clock_net_count $touched]"
 global_route -end_incremental -allow_congestion -congestion_report_file $backend/hold_congestion.rpt
 eco_detailed_route $block $backend/hold_drc.rpt $backend/hold_failed.odb
 
