@@ -222,3 +222,58 @@ The clock section was rewritten with an insertion budget and a changed build (tr
      - medium
      - A hold pass after the reroute, on the extraction of the rerouted wires, repairs hold in both modes to 8 ps and reroutes only the nets of its new cells and their neighbours.
      - run hold-01 on signoff-09's ECO database: +8.4 ps at FF with 5 buffers, setup unchanged; not yet built by a whole run
+
+Review of the fourth clock tree
+-------------------------------
+
+The clock section was rewritten for a fourth tree: trunk stages that drive only their wire, feeds through splitters on the trunk's wire, taps of at most 12 leaves with two buffers below each, SRAM clock pins on taps of their own, the tree above the leaves on M6 and M7 by the clock layer range, and delay chains of SLVT and LVT stages. It was reviewed from the requirements and the changed plan only, without the flow scripts or run records. Figures are the review's estimates from the kit's Liberty, RC and LEF tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C19
+     - The budget reads 372.7 ps against the 350 ps limit, 397.7 ps with the 25 ps margin, and the plan keeps the tree.
+     - high
+     - Not fixed. Of the review's three remedies, double-width trunk wire gains nothing, because the extraction rules credit no wider wire on M6 and M7 (case C6); taps hung directly on the last wire of a branch or of the trunk, tried together with a 120 um limit on a splitter's direct wire, made the latest tap 23 ps later at the tree stage (run clock-05), because the same wire feeds the splitters before it. The insertion delay stays listed in signoff/pending with the best figure.
+     - tree stage and global route of run clock-05; own check ``clock-report``
+   * - C20
+     - The return registers of a bottom-row range bank sit 53 to 90 um below the lower row gap, so their tap can need a feed buffer and land later than the budget's path, and a splitter with six 60 um feeds carries about 67 fF.
+     - medium
+     - A splitter drives at most 200 um of direct wire, about 40 fF with its inputs; farther taps get a feed buffer. The latest tap is taken from the tree stage's measurement, not from the budget's path.
+     - tree stage of run clock-05 (latest tap before balancing at the east end of the lower row gap)
+   * - C21
+     - The floor of about 300 ps uses the unloaded delay at 36 ps of input slew. At 20 ps the table gives 19.5 ps with the derate, and nine buffers come to about 276 ps.
+     - medium
+     - The plan states the floor from these figures.
+     - the specification's insertion budget
+   * - C22
+     - Delay chains balance at SS, but buffer delay falls by 1.62 times at FF while wire delay does not, so taps with long chains near the root arrive 33 to 40 ps earlier than the far taps at FF, and every chain lies on the unshared part of the clock paths it serves, where the 5% derates act.
+     - medium
+     - Not fixed in the structure: feeding the early taps from later nodes, as proposed, would run feeds back along the trunk, which the feed rule forbids. The FF skew is reported beside the SS figures, and hold is repaired at FF in both modes with its margin.
+     - own check ``clock-report`` at FF; sign-off hold at FF in both modes
+   * - C23
+     - Short chains cannot be set within 3 ps: the reachable delays are 0, 14.2 or 17.0 ps, then 28.4 to 34.0 ps, which leaves errors of up to 7.1 ps at the taps nearest the target.
+     - low
+     - The tap buffer itself may be LVT, about 5.5 ps slower, as a half step.
+     - tree stage of run clock-05 (spread of tap arrivals 8.4 ps against 16.5 ps without the half step)
+   * - C24
+     - The claim that the estimate holds on M6 rests on 49 um of wire; about 60 ps of the far path's wire delay is on M6.
+     - low
+     - Measure M6 on a routed database of the new tree before relying on it, and budget 10 ps for it until then.
+     - routing trial of run clock-05
+   * - C25
+     - The plan gives no count of delay stages; about 800 BUFx6f stages at about 2.7 uW each add about 2.2 mW at TT.
+     - low
+     - Count the stages and the clock power in the run record.
+     - run clock-05 (713 delay stages at the tree stage)
+   * - C26
+     - The plan says that a verdict register at the spine would leave too little time for the wire to the east edge, but the output budget counts from the mean clock arrival, which leaves about 360 ps of slack there.
+     - low
+     - The pins section says why the registers sit at the east end without that claim.
+     - the specification's pins section

@@ -356,18 +356,22 @@ Pins
    * - ``scan_``
      - north, near the spine
 
-The verdict output registers sit at the east end of their row gap, close to the pins, on that gap's clock branch, with a pipeline register from the spine in front of them. They sit on ungated leaves, within 50 ps of the mean clock arrival at SS and FF as the sign-off clock check requires, and the 500 ps output budget counts from the mean arrival, so a register at the spine would leave too little time for a 160 um wire to the east edge.
+The verdict output registers sit at the east end of their row gap, close to the pins, on that gap's clock branch, with a pipeline register from the spine in front of them. They sit on ungated leaves, within 50 ps of the mean clock arrival at SS and FF as the sign-off clock check requires. The 500 ps output budget counts from the mean arrival, which would leave a register at the spine enough time as well; the east end keeps the 160 um wire to the pins out of the output paths.
 
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` enters on the north edge within 20 um of the northwest corner. Its farthest sinks, the bank logic of rb7 in the southeast quarter, are about 560 um of Manhattan distance from the pin. The trunk runs east on M6 in the channel above the top row to the spine, then south on M7 down the spine. At each row gap a branch leaves the spine east and west on M6 and drops on M7 into the pin channel of each column, where that column's taps sit. Trunk and branches are made of SLVT BUFx16f stages at most 100 um apart. In the tree stage their nets and the feeds take the rule ``clock_trunk``: minimum width and double spacing on M6 and M7, since the extraction credits no wider wire there, and 0.6 um of spacing on M4 and M5, which costs more tracks than a global-routing cell holds and so keeps the router on M6 and M7 except for the via landings at the buffer pins. The routing stage takes the rule off again, as the last paragraph of this section explains. A feed runs along its stage's channel or row gap and then north or south in its tap's column, with a repeater at most every 100 um. A stage with several feeds drives each through a buffer beside it, so that the trunk net carries only short stubs besides the next stage.
+``core_clk`` enters on the north edge within 20 um of the northwest corner. Its farthest sinks are the bank logic and macro clock pins of the east end of the lower row gap (rb6, rb7 and their registers), about 530 um of Manhattan distance from the pin, and the learn and control units at the south end of the spine, about 480 um away. Every buffer of the tree above the leaves is an SLVT BUFx16f.
 
-Sequential sinks are split into taps of about 270 tap sinks (ungated registers, clock gate clones and SRAM clock pins), and a tap of more than 64 leaves is split again. Each tap is fed from the trunk or branch stage that reaches it first. Below each tap the tree has one level of SLVT BUFx16f, about 8 leaves on each, and then the leaf drivers, which are SLVT BUFx12f with about 20 registers each or gate clones. The stage builds these levels itself, because the tree builder gives a tap of this size several levels and buffers the clones' gated nets, and the builder makes only the mgmt_clk tree.
+The trunk runs east in the channel above the top row to the spine, then down the spine to 30 um above the south edge, with a stage at most every 100 um and one at each row gap. At each row gap a branch runs east and west along the gap to 30 um inside the core edge, with a stage at most every 100 um. The first stage of each branch sits beside the trunk stage at the gap and takes its input from the same net, so a branch adds one input at the end of the trunk wire and no stage. A trunk or branch stage drives only its own wire and the inputs at its end.
 
-Each of the 58 clock gates is an SLVT ICGx5, cloned once for about every 10 of its registers, and every clone shares the enable and test enable of its gate. A clone takes the place of a leaf buffer: its clock pin is moved onto the level-1 net that drives the leaf buffers around it, so gated and ungated registers sit at the same depth below the tap. Each SRAM clock pin is a sink of the tap nearest its pin and has a BUFx12f leaf of its own beside it under a level-1 buffer, balanced with the registers of that tap. No buffer is added to an SRAM clock pin after balancing.
+A node is the place of a trunk or branch stage, or one of the two points that divide its incoming wire into thirds. Each tap is fed from the node that reaches it first by a stage model, and among the nodes within 8 ps of that, from the nearest. A node's feeds leave through one splitter placed at the node, whose input is the node's incoming wire, so a feed starts at the depth of the stage beside it rather than one stage below it. A splitter serves at most six feeds. It drives a tap within 60 um directly; a farther feed starts with its own buffer beside the splitter and has a repeater at most every 100 um. A feed to a tap in the spine may run at most one stage east or west and one stage north or south, so no feed runs alongside the trunk or another feed in the spine for more than one stage. Feeds to the outer columns run over the macros, which block only M1 to M4.
 
-Taps are balanced only after the latest tap has been made as early as its feed allows. Arrivals are measured at SS on a global route of the core_clk tree alone, so that each net is timed on the layers the router gives it rather than on the placement estimate of clock wires (51 ohm/um), which delayed near taps far too much. Every group of sinks is then brought up to the latest group's arrival with SLVT BUFx6f delay stages of about 14 ps at SS, rounded to the nearest stage, first in front of the tap buffer and then in front of each level-1 buffer, and one trim pass follows on a fresh route of the tree. Trunk, branch, feed, tap and delay buffers and their nets are dont_touch, so repair keeps their sizes and the rule.
+Registers and clone clock pins are split into groups of about 270, and each group into taps of at most 12 leaves. A leaf is an SLVT BUFx12f driving about 20 ungated registers, or a clock gate clone. The tap buffer drives its leaves directly, so every register sits two buffers below its tap. Each SRAM clock pin has a BUFx12f leaf beside the pin and a tap of its own, fed like any other tap. The stage builds the trunk, branches, feeds, taps and leaves itself; the tree builder makes only the mgmt_clk tree.
+
+Each of the 58 clock gates is an SLVT ICGx5, cloned once for about every 10 of its registers, and every clone shares the enable and test enable of its gate. A clone is a leaf of the tap nearest its registers.
+
+Every net of the tree above the leaves, the trunk, branch, splitter, feed, tap and delay nets, is routed on M6 and M7 by the global router's clock layer range, in the tree stage and in the routing stage alike. The range applies to nets of type clock, so the leaf nets, which end on register and SRAM clock pins, are typed as signal nets and route on M2 to M7 with the other short nets. The routing stage lists every trunk, branch, splitter and feed net with its wire length on each layer in ``trunk_layers.txt``.
 
 Insertion delay is the latest rising arrival of ``core_clk`` at a sequential sink, and skew is the spread of these latest arrivals over the sequential sinks: the flip-flop clock pins and the SRAM clock pins. A clock gate's clock pin is a pin of the tree and not a sink. Its enable timing is judged by the clock-gating checks of the timing run, and each gate's lead over its own registers is reported beside the skew. The limits apply at SS, and the FF figures are reported beside them.
 
@@ -381,71 +385,88 @@ Insertion delay is the latest rising arrival of ``core_clk`` at a sequential sin
    * - skew
      - 80 ps
 
-The budget follows the path to rb7's bank logic. A trunk or branch stage is a BUFx16f SLVT that drives its wire and the next stage's input (2.34 fF). Its delay is the SS Liberty delay for that load plus the Elmore delay of the wire. The platform gives the layers below at minimum width. The table below was first drawn with half the resistance for a double width, so that a 100 um stage takes 32 ps on M6 and 30 ps on M7, against 50 ps on M5 at minimum width. The extraction credits no wider wire, so the trunk keeps the minimum width, and the three trunk and branch runs take about 35 ps more than the table.
+Balancing
+^^^^^^^^^
 
-.. list-table::
+Taps are balanced after the tree is built, on a global route of the ``core_clk`` tree alone with the platform's layer resistance and capacitance. Each tap is brought up to the latest tap's arrival by a chain of SLVT BUFx6f delay stages of about 14.2 ps at SS in front of its buffer, in which up to three LVT BUFx6f stages of about 17.0 ps take the place of SLVT ones, so that a chain is set to within 3 ps. LVT slows by 6% more than SLVT from FF to SS, so three LVT stages move a chain by about 2 ps at FF against the tree around it. RVT would move it three times as much and is not used. One trim pass on a fresh route of the tree sets each chain again for what is left. Trunk, branch, splitter, feed, tap and delay buffers and their nets are dont_touch, so repair keeps them.
+
+The estimate holds on M6 and M7 and not below. On the extraction of release 1.0's routed database (run release-1.0), a fit of the extracted capacitance and resistance of 77 trunk and feed nets to their wire length on each layer gives the values below. On M7 the extraction is within 7% of the estimate. On M4 and M5 it reads the capacitance at 68% to 75% of the estimate, which is why the balance of release 1.0, made on the estimate with the trunk held on M6 and M7 by a spacing rule, no longer held once the routing stage put most of that wire on M4 and M5. The fit has only 49 um of M6, so M6 is taken at the estimate.
+
+.. list-table:: Clock wire per layer, estimate and extraction of release 1.0
    :header-rows: 1
 
    * - layer
-     - resistance
-     - capacitance
-   * - M5
-     - 19.3 ohm/um
-     - 0.172 fF/um
-   * - M6
-     - 11.9 ohm/um
-     - 0.176 fF/um
+     - resistance, estimate
+     - resistance, extracted
+     - capacitance, estimate
+     - capacitance, extracted
+   * - M4, M5
+     - 20.3, 19.3 ohm/um
+     - 18.6, 19.3 ohm/um
+     - 0.189, 0.172 fF/um
+     - 0.128 fF/um
    * - M7
      - 12.5 ohm/um
+     - 12.9 ohm/um
      - 0.147 fF/um
+     - 0.157 fF/um
 
-Below the tap the budget takes six level-1 buffers on the tap buffer over about 120 um of tree wire and seven leaf drivers on each level-1 buffer over 80 um, which serve about 850 registers. The gate clone's load, 12 registers and 17.2 fF, is taken from the latest routed tree. The first row is the delay of the port's driving cell in the constraints. The lengths add up to more than 560 um because each tree level is counted at its longest reach. The rows carry no derate, and the sum is then raised by the 5% late derate of the timing run.
+The ECO stage balances the taps again on the extraction of the routed wires, before its repair (``flow/clock_balance.tcl``). It takes each tap as it would arrive without its delay stages, makes the latest of these the target, and sets the chains with each chain's own measured stage delay. With the tree on M6 and M7 in both stages, this step is expected to trim only.
 
-.. list-table:: Insertion budget to rb7's bank logic
+Insertion budget
+^^^^^^^^^^^^^^^^
+
+The budget follows the path to the latest registers, those of rb7 below the last branch stage east of the lower row gap. Each row is the arrival added by one buffer and the wire it drives, at SS with the 5% late derate of the timing run, on the global route of the tree stage before balancing (run clock-05). The Liberty delay of an SLVT BUFx16f is 21.6 ps at 3 fF and 29.0 ps at 20 fF at SS before derating, and a 90 um wire on M6 or M7 with a few inputs at its end adds 10 to 15 ps.
+
+.. list-table:: Insertion budget to the registers of rb7
    :header-rows: 1
 
-   * - segment
-     - length
-     - delay at SS
-   * - input to the root buffer
+   * - stage
+     - wire driven
+     - arrival added
+     - arrival
+   * - port and input wire
      -
-     - 11.3 ps
-   * - trunk in the top channel, M6, 2 stages
-     - 176 um
-     - 58.1 ps
-   * - trunk down the spine to the lower row gap, M7, 2 stages
-     - 191 um
-     - 58.2 ps
-   * - branch along the lower row gap and drop into column D, M6 and M7, 2 stages
-     - 160 um
-     - 55.3 ps
-   * - tap buffer
-     - 40 um
-     - 33.6 ps
-   * - level-1 buffer
-     - 25 um
-     - 31.3 ps
-   * - gate clone
-     - 15 um
-     - 37.4 ps
-   * - leaf wire
-     -
-     - 5.6 ps
-   * - sum
-     - 607 um
-     - 290.8 ps
-   * - with 5% OCV
-     -
-     - 305.3 ps
-   * - margin to the limit
-     -
-     - 44.7 ps
+     - 12.8 ps
+     - 12.8 ps
+   * - root at the pin
+     - 88 um east, M6
+     - 41.3 ps
+     - 54.1 ps
+   * - trunk, top channel
+     - 88 um east to the spine, M6
+     - 44.6 ps
+     - 98.7 ps
+   * - trunk, spine
+     - 94 um south to the upper row gap, M7
+     - 50.5 ps
+     - 149.2 ps
+   * - trunk, upper row gap
+     - 96 um south to the lower row gap, M7
+     - 52.3 ps
+     - 201.5 ps
+   * - branch, lower row gap
+     - 83 um east, M6
+     - 45.7 ps
+     - 247.2 ps
+   * - branch
+     - 83 um east, M6
+     - 39.2 ps
+     - 286.4 ps
+   * - splitter at the branch's end
+     - 6 um to the tap
+     - 25.0 ps
+     - 311.4 ps
+   * - tap buffer, 9 leaves
+     - 30 um
+     - 29.3 ps
+     - 340.7 ps
+   * - clock gate clone
+     - 10 registers
+     - 32.0 ps
+     - 372.7 ps
 
-Without the width credit the margin falls to about 8 ps. As built, a trunk stage that drives seven to ten feeds takes 34 to 47 ps, and the tap, level-1 and clone stages 95 to 110 ps together, so the tree misses the budget by about 50 ps at global route under the rule (run clock-03), and by about 90 ps without it (run route-03).
-
-The routing stage takes ``clock_trunk`` off every trunk, branch, splitter and feed net before its global route. Under the rule the first global route took 26 minutes against 3.5, the router still dropped the rule on congested feeds at the top channel, and every incremental update of the repair ran three to six times slower: 4.4 s for each hold buffer against 0.8 s, about 3.5 hours for the stage's 3,000 hold buffers (runs signoff-07, signoff-08 and route-03). Double spacing on M6 and M7 alone gains no delay (run route-03, t5); the rule's gain is the layer that its M4 and M5 spacing forces. Without the rule the tree reads 441.2 ps of insertion and 55.8 ps of skew at SS on the global route, against 403.2 ps and 39.7 ps under it, so balancing, which is measured on a route under the rule, no longer matches the routes that the routing stage gives: routed, with most of the trunk wire on M4, the tree reads 435.3 ps and 122.4 ps at SS (run route-04). The routing stage lists every trunk, branch, splitter and feed net with its wire length on each layer in ``trunk_layers.txt``, with the share on M6 and M7; this is a record, not a check.
-
-The ECO stage therefore balances the taps again on the extraction of the routed wires, before its repair. The global-route estimate uses the platform's layer values, a correlation over signal nets, and reads the trunk and feed wires at about twice the delay that the extraction gives them: the resistance agrees, but the extracted capacitance of most trunk and feed nets is less than half the estimate's, and the error grows with the number of stages in front of a tap, so on the routed database of run route-04 the taps arrived 1.9 to 74.1 ps earlier than at global route, the far east taps most (run clock-04). Below the taps the two agree within 13 ps. The step takes each group of sinks as it would arrive without its delay stages, makes the latest of these the target, and sets the stages in front of each tap and level-1 buffer by the same rule as the tree stage, with each chain's own measured stage delay. New stages are legalized with the repair's cells, and the port budgets are read again from the moved mean arrival. The tree stage's balance on the estimate stays as the first setting, which the ECO stage corrects. The ECO stage makes these changes inside the router's incremental mode, so that every net it creates is routed. In the closing run signoff-09 and in release 1.0 (run release-1.0) the step set 9 stages in and took 91 out, and the routed tree read 368.1 ps of insertion and 44.4 ps of skew at SS (265.0 ps and 51.2 ps at FF): skew is inside its limit and insertion 18.1 ps over.
+The budget does not close. The path has nine buffers, and the tree cannot reach 530 um and fan out to 13,300 sinks with fewer: six stages cover the distance at no more than 100 um each, and the splitter, tap and leaf give a fan-out of 6, 12 and 10 to 20. With the late derate an SLVT BUFx16f costs 19.5 ps at SS with no load and a 20 ps input transition, the six wires add about 12 ps each, and the tap and leaf stages, which must drive their fan-out, about 16 ps more between them, so this path cannot come under about 280 ps with any sizing of these stages. As built, the inputs along the trunk wires (the next stage, the branch stages and the splitters) raise the trunk stages to 41 to 52 ps, and the path reads 372.7 ps, 22.7 ps over the limit before the 25 ps that rounding and routing would need. The tree is kept because its taps are within one stage of their nodes and its balance is made on the layers that the routing stage keeps. On the global route of the routing stage it reads 389.4 ps of insertion and 40.6 ps of skew at SS (287.0 ps and 52.5 ps at FF), against 441.2 ps and 55.8 ps for the tree of release 1.0 (run clock-05); the routed figure is taken from the extraction of the release run.
 
 Power grid
 ~~~~~~~~~~

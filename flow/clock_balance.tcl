@@ -1,21 +1,43 @@
 # Clock balance on the extraction, sourced by the ECO stage with the routed database read and its extraction annotated.
 #
-# The tree stage balances the core_clk taps on a global route of the tree. That estimate reads the trunk and feed
-# wires at about twice the delay that the extraction of the routed wires gives (run route-04: a 97 um M4 feed reads
-# 15 fF against the estimate's 18 fF plus, and 6 to 7 fF where it runs clear of other wires; 19.5 ohm/um in both),
-# and the error grows with the length of each tap's feed. On route-04's routed database the tap inputs came 1.9 to
-# 74.1 ps earlier than at global route, and one tap 10.7 ps later, so a tree balanced to 39.7 ps read 122.4 ps of skew
-# at SS. Below the taps the two agree within 13 ps.
-#
-# Here the delay stages in front of each tap and level-1 buffer are set again from the extracted arrivals at SS. Each
-# group of sinks (the sinks below a level-1 buffer, or below a tap without one) is taken as it would arrive without
-# its delay stages, the latest of those is the target, and every group is brought to it with stages of the size the
-# tree stage uses: first in front of its tap, by the deficit of the tap's latest group, then in front of each level-1
-# buffer by what remains. A stage's delay is the mean of the stages already in front of that tap or buffer, or of all
-# stages in the tree where it has none. New stages take the place of the input pin they drive and are legalized with
-# the repair's cells; removed stages are destroyed with their nets.
+# The tree stage balances the core_clk taps on a global route of the tree alone, with the platform's layer values.
+# Those hold within 7% on M7, where the tree's wires stay, but the routed wires still differ from their guides by a few
+# ps a stage. Here the delay chain in front of each tap is set again from the extracted arrivals at SS. Each tap is
+# taken as it would arrive without its chain, the latest of those is the target, and every tap is brought to it with
+# the tree stage's mix of SLVT and LVT BUFx6f stages. A stage's delay is scaled by what the tap's own chain measures,
+# or by the mean of all chains where the tap has none. A chain that changes is taken out and laid again; new stages
+# take the place of the input pin they drive and are legalized with the repair's cells.
 
-set balance_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+# Nominal stage delays at SS in the tree's chains, as in the tree stage (flow/cts.tcl).
+set balance_unit {BUFx6f_ASAP7_75t_SL 14.2 BUFx6f_ASAP7_75t_L 17.0}
+
+# SLVT stages with up to three LVT stages in their place, and an LVT tap buffer where that comes nearer, to within
+# 3 ps of a delay in nominal ps. Returns the chain's masters and the tap buffer's master.
+proc balance_chain {delay} {
+  set best [list {} BUFx16f_ASAP7_75t_SL]
+  set best_error [expr {abs($delay)}]
+  foreach {tap_master tap_delay} {BUFx16f_ASAP7_75t_SL 0.0 BUFx16f_ASAP7_75t_L 5.5} {
+    for {set lvt 0} {$lvt <= 3} {incr lvt} {
+      set slvt [expr {max(0, int(round(($delay - $tap_delay - 17.0 * $lvt) / 14.2)))}]
+      set error [expr {abs($delay - $tap_delay - 14.2 * $slvt - 17.0 * $lvt)}]
+      if {$error < $best_error - 0.5} {
+        set best_error $error
+        set best [list [concat [lrepeat $lvt BUFx6f_ASAP7_75t_L] [lrepeat $slvt BUFx6f_ASAP7_75t_SL]] $tap_master]
+      }
+    }
+  }
+  return $best
+}
+
+# nominal delay of a list of stages
+proc balance_nominal {stages} {
+  global balance_unit
+  set total 0.0
+  foreach stage $stages {
+    set total [expr {$total + [dict get $balance_unit [[$stage getMaster] getName]]}]
+  }
+  return $total
+}
 
 # the late latency of the rising edge of core_clk at a pin at SS
 proc balance_arrival {pin_name} {
@@ -81,16 +103,30 @@ proc balance_chain_delay {inst stages} {
 }
 
 set balance_index 0
-proc balance_set_stages {inst count} {
-  global block balance_master balance_index
-  set stages [balance_stages $inst]
-  set added 0
+proc balance_set_chain {inst chain} {
+  global block balance_index
+  lassign $chain masters tap_master
+  if {[[$inst getMaster] getName] ne $tap_master} {
+    $inst swapMaster [[ord::get_db] findMaster $tap_master]
+  }
   set removed 0
-  for {set have [llength $stages]} {$have < $count} {incr have} {
+  foreach stage [balance_stages $inst] {
+    set input [$inst findITerm A]
+    set stage_net [$input getNet]
+    set feed [[$stage findITerm A] getNet]
+    $input disconnect
+    [$stage findITerm A] disconnect
+    [$stage findITerm Y] disconnect
+    $input connect $feed
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $stage_net
+    incr removed
+  }
+  foreach master [lreverse $masters] {
     set input [$inst findITerm A]
     lassign [$input getAvgXY] found x y
     set name clkbuf_delay_eco_$balance_index
-    set stage [odb::dbInst_create $block $balance_master $name]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $stage setLocation [expr {int($x)}] [expr {int($y)}]
     $stage setPlacementStatus PLACED
     set feed [$input getNet]
@@ -103,140 +139,86 @@ proc balance_set_stages {inst count} {
     $stage setDoNotTouch 1
     $output setDoNotTouch 1
     incr balance_index
-    incr added
   }
-  for {} {$have > $count} {incr have -1} {
-    set input [$inst findITerm A]
-    set stage [[[$input getNet] getFirstOutput] getInst]
-    set stage_net [$input getNet]
-    set feed [[$stage findITerm A] getNet]
-    $input disconnect
-    [$stage findITerm A] disconnect
-    [$stage findITerm Y] disconnect
-    $input connect $feed
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $stage_net
-    incr removed
-  }
-  return [list $added $removed]
+  return [list [llength $masters] $removed]
 }
 
-# Measures the tree and returns the plan: each tap or level-1 buffer whose count of delay stages changes, with its new
-# count. Nothing is changed here.
+# Measures the tree and returns the plan: each tap whose chain changes, with its new list of stage masters. Nothing
+# is changed here.
 proc balance_clock {report_file} {
   global block
   sta::worst_slack_cmd max
 
-  # taps and their groups
-  set tap_groups {}
-  set levels {}
+  set taps {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^clkbuf_tap_\d+$} $name]} {
-      dict set tap_groups $name {}
-    } elseif {[regexp {^clkbuf_level_(\d+)_\d+$} $name -> tap]} {
-      dict lappend levels clkbuf_tap_$tap $name
+    if {[regexp {^clkbuf_tap_\d+$} [$inst getName]]} {
+      lappend taps $inst
     }
   }
-  if {![dict size $tap_groups]} {
+  if {![llength $taps]} {
     error "clock balance: the database has no clock taps"
   }
-  foreach tap [dict keys $tap_groups] {
-    dict set tap_groups $tap [expr {[dict exists $levels $tap] ? [dict get $levels $tap] : [list $tap]}]
-  }
 
-  # arrivals as extracted, and as they would be without delay stages
-  set stage_count 0
-  set stage_delay 0.0
+  # arrivals as extracted, and as they would be without the chains
+  set measured 0.0
+  set nominal 0.0
   set chains {}
+  set tap_lvt {}
   set bare {}
   set latest_all 0.0
   set earliest_all 1e9
-  dict for {tap groups} $tap_groups {
-    set tap_inst [$block findInst $tap]
-    set tap_stages [balance_stages $tap_inst]
-    set tap_delay [balance_chain_delay $tap_inst $tap_stages]
-    dict set chains $tap [list $tap_delay [llength $tap_stages]]
-    incr stage_count [llength $tap_stages]
-    set stage_delay [expr {$stage_delay + $tap_delay}]
-    foreach group $groups {
-      set group_delay 0.0
-      if {$group ne $tap} {
-        set group_inst [$block findInst $group]
-        set group_stages [balance_stages $group_inst]
-        set group_delay [balance_chain_delay $group_inst $group_stages]
-        dict set chains $group [list $group_delay [llength $group_stages]]
-        incr stage_count [llength $group_stages]
-        set stage_delay [expr {$stage_delay + $group_delay}]
-      }
-      set latest 0.0
-      foreach sink [balance_sinks [[[$block findInst $group] findITerm Y] getNet]] {
-        set time [balance_arrival $sink]
-        set latest [expr {max($latest, $time)}]
-        set earliest_all [expr {min($earliest_all, $time)}]
-      }
-      set latest_all [expr {max($latest_all, $latest)}]
-      dict set bare $group [expr {$latest - $tap_delay - $group_delay}]
+  foreach tap $taps {
+    set stages [balance_stages $tap]
+    set delay [balance_chain_delay $tap $stages]
+    dict set chains [$tap getName] [list $delay [balance_nominal $stages] $stages]
+    set measured [expr {$measured + $delay}]
+    set nominal [expr {$nominal + [balance_nominal $stages]}]
+    set latest 0.0
+    foreach sink [balance_sinks [[$tap findITerm Y] getNet]] {
+      set time [balance_arrival $sink]
+      set latest [expr {max($latest, $time)}]
+      set earliest_all [expr {min($earliest_all, $time)}]
     }
+    set latest_all [expr {max($latest_all, $latest)}]
+    set lvt_tap [expr {[[$tap getMaster] getName] eq "BUFx16f_ASAP7_75t_L" ? 5.5 : 0.0}]
+    dict set bare [$tap getName] [expr {$latest - $delay}]
+    dict set tap_lvt [$tap getName] $lvt_tap
   }
-  if {$stage_count == 0} {
+  if {$nominal == 0.0} {
     error "clock balance: the tree has no delay stages to measure a stage by"
   }
-  set stage [expr {$stage_delay / $stage_count}]
-  # a chain's own stages give its stage delay; a chain without stages takes the mean
-  set stage_of {}
-  dict for {name chain} $chains {
-    lassign $chain delay count
-    dict set stage_of $name [expr {$count > 0 ? $delay / $count : $stage}]
-  }
+  set scale [expr {$measured / $nominal}]
   set target 0.0
-  dict for {group time} $bare {
+  dict for {tap time} $bare {
     set target [expr {max($target, $time)}]
   }
 
-  # stages to set
+  # chains to set
   set plan {}
   set added 0
   set removed 0
   set lines {}
-  dict for {tap groups} $tap_groups {
-    set tap_bare 0.0
-    foreach group $groups {
-      set tap_bare [expr {max($tap_bare, [dict get $bare $group])}]
+  foreach tap $taps {
+    set name [$tap getName]
+    lassign [dict get $chains $name] delay chain_nominal stages
+    set tap_scale [expr {$chain_nominal > 0 ? $delay / $chain_nominal : $scale}]
+    set chain [balance_chain [expr {($target - [dict get $bare $name]) / $tap_scale + [dict get $tap_lvt $name]}]]
+    lassign $chain masters tap_master
+    set before [lsort [lmap stage $stages {[$stage getMaster] getName}]]
+    if {[lsort $masters] ne $before || $tap_master ne [[$tap getMaster] getName]} {
+      lappend plan [list $name $chain]
+      incr added [llength $masters]
+      incr removed [llength $stages]
     }
-    set tap_stage [dict get $stage_of $tap]
-    set tap_count [expr {max(0, int(round(($target - $tap_bare) / $tap_stage)))}]
-    set tap_inst [$block findInst $tap]
-    set before [llength [balance_stages $tap_inst]]
-    if {$tap_count != $before} {
-      lappend plan [list $tap $tap_count]
-    }
-    incr added [expr {max(0, $tap_count - $before)}]
-    incr removed [expr {max(0, $before - $tap_count)}]
-    set line [format "%s %d->%d" $tap $before $tap_count]
-    if {$groups ne [list $tap]} {
-      foreach group $groups {
-        set remaining [expr {$target - [dict get $bare $group] - $tap_count * $tap_stage}]
-        set count [expr {max(0, int(round($remaining / [dict get $stage_of $group])))}]
-        set group_inst [$block findInst $group]
-        set before [llength [balance_stages $group_inst]]
-        if {$count != $before} {
-          lappend plan [list $group $count]
-        }
-        incr added [expr {max(0, $count - $before)}]
-        incr removed [expr {max(0, $before - $count)}]
-        append line [format " %s:%d->%d" [string range $group 13 end] $before $count]
-      }
-    }
-    lappend lines $line
+    lappend lines [format "%s %d->%d stages, %s" $name [llength $stages] [llength $masters] $tap_master]
   }
 
   set report [open $report_file a]
   foreach line [list \
     [format "clock balance: sinks %.1f to %.1f ps at SS as extracted, skew %.1f ps" $earliest_all $latest_all \
       [expr {$latest_all - $earliest_all}]] \
-    [format "clock balance: %d delay stages of %.1f ps mean, target %.1f ps without stages" $stage_count $stage $target] \
-    [format "clock balance: stages to add %d, to remove %d" $added $removed]] {
+    [format "clock balance: chains measure %.3f of their nominal delay, target %.1f ps without chains" $scale $target] \
+    [format "clock balance: chains set again %d, stages laid %d, taken out %d" [llength $plan] $added $removed]] {
     puts $line
     puts $report $line
   }
@@ -247,14 +229,14 @@ proc balance_clock {report_file} {
   return $plan
 }
 
-# Sets the planned stage counts. The ECO stage calls this inside the router's incremental mode, so that every net it
+# Sets the planned chains. The ECO stage calls this inside the router's incremental mode, so that every net it
 # creates or changes is routed with the repair's: a net made before that mode starts has no wire to take off and is
 # not seen by the router, and three such stage nets were left unrouted (run signoff-09).
 proc balance_apply {plan} {
   global block
   foreach item $plan {
-    lassign $item name count
-    balance_set_stages [$block findInst $name] $count
+    lassign $item name chain
+    balance_set_chain [$block findInst $name] $chain
   }
 }
 
@@ -263,7 +245,7 @@ proc balance_apply {plan} {
 proc balance_hold {state} {
   global block
   foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_(trunk|branch|feed|tap|delay)_} [$inst getName]]} {
+    if {[regexp {^clkbuf_(trunk|branch|split|feed|tap|delay)_} [$inst getName]]} {
       $inst setDoNotTouch $state
       [[$inst findITerm Y] getNet] setDoNotTouch $state
       if {!$state} {

@@ -29,7 +29,7 @@ proc free_scan_enable {} {
 read_sdc constraints/func.sdc
 free_scan_enable
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 # The platform estimates clock wires at 51 ohm/um, while M5, the middle of the tree's layers, has 19.
@@ -126,8 +126,9 @@ proc stage_delay {length} {
 
 # trunk
 # SLVT BUFx16f stages at most 100 um apart, from the pin east along the channel above the top row to the spine, then
-# down the spine with a stage at each row gap. Every stage sits in the channel or in a row gap, so the feeds that leave
-# it run along the gap and drop into a column without crossing a macro.
+# down the spine with a stage at each row gap and on to 30 um above the south edge, where the learn and control units
+# sit. Every stage sits in the channel, in a row gap or in the spine, so the feeds that leave it run along the gap and
+# drop into a column without crossing a macro.
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set clock_port [$block findBTerm core_clk]
 set port_net [$clock_port getNet]
@@ -140,8 +141,10 @@ set steps [expr {int(ceil(abs($spine_x - $port_x) / double($stage_limit)))}]
 for {set step 1} {$step <= $steps} {incr step} {
   lappend points [list [expr {$port_x + ($spine_x - $port_x) * $step / double($steps)}] $channel_y]
 }
+set core [$block getCoreArea]
+set south_y [expr {[$core yMin] + 30 * $dbu}]
 set from_y $channel_y
-foreach gap_y $gap_ys {
+foreach gap_y [concat $gap_ys [list $south_y]] {
   set steps [expr {int(ceil(abs($from_y - $gap_y) / double($stage_limit)))}]
   for {set step 1} {$step <= $steps} {incr step} {
     lappend points [list $spine_x [expr {$from_y + ($gap_y - $from_y) * $step / double($steps)}]]
@@ -149,29 +152,41 @@ foreach gap_y $gap_ys {
   set from_y $gap_y
 }
 
+# A node is a stage's place on the tree: the net that reaches it, the stage buffer there and its estimated arrival.
 # The port's sinks are listed before the root buffer joins its net.
 set sinks [$port_net getITerms]
 set net $port_net
 set stage 0
 set nodes {}
+set trunk_chain {}
 set arrival 11.0
 set previous [lindex $points 0]
 foreach point $points {
   set arrival [expr {$arrival + [stage_delay [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]]}]
-  set net [clock_buffer $trunk_master clkbuf_trunk_$stage {*}$point $net]
-  lappend nodes [list $net {*}$point $arrival]
+  set input $net
+  set net [clock_buffer $trunk_master clkbuf_trunk_$stage {*}$point $input]
+  if {$stage > 0 && abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1]) >= 60 * $dbu} {
+    foreach part {1 2} {
+      lappend nodes [list $input [expr {[lindex $previous 0] + ([lindex $point 0] - [lindex $previous 0]) * $part / 3.0}] \
+        [expr {[lindex $previous 1] + ([lindex $point 1] - [lindex $previous 1]) * $part / 3.0}] [expr {$arrival - 8.0 + 2.0 * $part}] \
+        trunk_${stage}_part$part]
+    }
+  }
+  lappend nodes [list $input {*}$point $arrival trunk_$stage]
+  lappend trunk_chain clkbuf_trunk_$stage
   set previous $point
   incr stage
 }
 puts "trunk stages: $stage"
 
 # branches
-# At each row gap a branch runs east and west from the spine along the gap, with a stage at most every 100 um, to
-# 30 um inside the core edge. Stages that feed nothing are taken out once the feeds are chosen.
-set core [$block getCoreArea]
+# At each row gap a branch runs east and west from the spine along the gap to 30 um inside the core edge, with a stage
+# at most every 100 um. Its first stage sits beside the trunk stage at the gap, on the same net, so a branch costs the
+# trunk one more input at the end of its wire and no more. Stages that feed nothing are taken out once the feeds are
+# placed.
 set branch_chains {}
 foreach node $nodes {
-  lassign $node net x y arrival
+  lassign $node input x y arrival
   set gap -1
   foreach gap_y $gap_ys {
     if {abs($y - $gap_y) < 1} {
@@ -181,16 +196,24 @@ foreach node $nodes {
   if {$gap < 0} continue
   foreach {side end_x} [list east [expr {[$core xMax] - 30 * $dbu}] west [expr {[$core xMin] + 30 * $dbu}]] {
     set steps [expr {int(ceil(abs($end_x - $x) / double($stage_limit)))}]
-    set branch_net $net
+    set branch_net [clock_buffer $trunk_master clkbuf_branch_${gap}_${side}_0 $x [expr {$y - 2 * $dbu}] $input]
     set branch_arrival $arrival
-    set chain {}
+    set chain [list clkbuf_branch_${gap}_${side}_0]
     for {set step 1} {$step <= $steps} {incr step} {
       set point_x [expr {$x + ($end_x - $x) * $step / double($steps)}]
       set branch_arrival [expr {$branch_arrival + [stage_delay [expr {abs($end_x - $x) / double($steps)}]]}]
       set name clkbuf_branch_${gap}_${side}_$step
-      set branch_net [clock_buffer $trunk_master $name $point_x $y $branch_net]
+      set stage_input $branch_net
+      set branch_net [clock_buffer $trunk_master $name $point_x $y $stage_input]
       lappend chain $name
-      lappend nodes [list $branch_net $point_x $y $branch_arrival]
+      set step_length [expr {abs($end_x - $x) / double($steps)}]
+      if {$step_length >= 60 * $dbu} {
+        foreach part {1 2} {
+          lappend nodes [list $stage_input [expr {$point_x - ($end_x - $x) * (3 - $part) / double(3 * $steps)}] $y \
+            [expr {$branch_arrival - 8.0 + 2.0 * $part}] branch_${gap}_${side}_${step}_part$part]
+        }
+      }
+      lappend nodes [list $stage_input $point_x $y $branch_arrival branch_${gap}_${side}_$step]
     }
     lappend branch_chains $chain
   }
@@ -302,56 +325,27 @@ foreach iterm $sinks {
 puts "clock gates: $gates, clones added: $clones"
 
 # taps
-# The sinks are split into groups of about 270 tap sinks (ungated registers, clone clock pins and SRAM clock pins), and a
-# group over 400 is split again, which keeps each tap within reach of one level below it.
+# Registers and clone clock pins are split into groups of about 270, and each group into taps of at most 12 leaves:
+# ungated registers in clusters of about 20 on a BUFx12f leaf, and each clone as a leaf of its own. A tap buffer drives
+# its leaves directly, so every register sits two buffers below its tap. Each SRAM clock pin has a BUFx12f leaf beside
+# it and a tap of its own, because one tap spread over several macros of a column put up to 135 ps below the tap.
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set leaf_size 20
+set tap_leaves 12
 set tap_pins {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clkbuf_trunk_0"} continue
   lappend tap_pins $iterm
 }
-lappend tap_pins {*}$sram_clock_pins
-set tap_groups {}
+set tap_parts {}
 foreach group [group_points [pin_points $tap_pins] [expr {int(round([llength $tap_pins] / 270.0))}]] {
   lassign $group center members
-  if {[llength $members] <= 400} {
-    lappend tap_groups $group
-    continue
-  }
-  lappend tap_groups {*}[group_points [pin_points $members] [expr {int(ceil([llength $members] / 270.0))}]]
-}
-
-# tree below each tap
-# The builder gives a tap of 400 sinks several levels and buffers the clones' gated nets, so the levels are built
-# here: ungated registers in groups of about 20 on a BUFx12f leaf, each clone as a leaf of its own, each SRAM clock
-# pin on a named BUFx12f leaf beside it, and about 8 leaves on each level-1 BUFx16f. A group of more than 64 leaves is
-# split into taps of its own, and a tap of 12 leaves or fewer drives them directly. Gated nets stay unbuffered.
-set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set leaf_size 20
-set level_size 8
-set taps {}
-set tap_sinks {}
-set group_sinks {}
-set tap_parts {}
-set tap_index 0
-foreach group $tap_groups {
-  lassign $group center members
-  set tap $tap_index
-  incr tap_index
+  set tap [llength $tap_parts]
   set registers {}
   set leaves {}
-  set srams 0
   foreach iterm $members {
     set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      lassign [$iterm getAvgXY] found x y
-      set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
-      lassign [legal_point $x $y] x y
-      set leaf_net [clock_buffer $leaf_master clkbuf_sram_$name $x $y ""]
-      $iterm connect $leaf_net
-      lappend leaves [list $x $y [[$block findInst clkbuf_sram_$name] findITerm A] [list "[$inst getName]/clk"]]
-      incr srams
-    } elseif {[string match ICG* [$master getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
       lassign [$iterm getAvgXY] found x y
       $iterm disconnect
       set pins {}
@@ -370,118 +364,84 @@ foreach group $tap_groups {
     foreach cluster [group_points [pin_points $registers] [expr {int(ceil([llength $registers] / double($leaf_size)))}]] {
       lassign $cluster leaf_center leaf_members
       lassign [legal_point {*}$leaf_center] x y
-      set leaf_net [clock_buffer $leaf_master clkbuf_leaf_${tap}_$leaf_index $x $y ""]
+      set name clkbuf_leaf_${tap}_$leaf_index
+      set leaf_net [clock_buffer $leaf_master $name $x $y ""]
       set pins {}
       foreach iterm $leaf_members {
         $iterm disconnect
         $iterm connect $leaf_net
         lappend pins "[[$iterm getInst] getName]/CLK"
       }
-      lappend leaves [list $x $y [[$block findInst clkbuf_leaf_${tap}_$leaf_index] findITerm A] $pins]
+      lappend leaves [list $x $y [[$block findInst $name] findITerm A] $pins]
       incr leaf_index
     }
   }
-  set parts [expr {int(ceil([llength $leaves] / 64.0))}]
-  if {$parts > 1} {
-    set lookup {}
-    foreach leaf $leaves {
-      dict set lookup [lindex $leaf 2] $leaf
-    }
-    foreach part [group_points [lmap leaf $leaves {lrange $leaf 0 2}] $parts] {
-      lappend tap_parts [lmap iterm [lindex $part 1] {dict get $lookup $iterm}]
-    }
-  } else {
-    lappend tap_parts $leaves
-  }
-}
-
-# level-1 buffers and tap buffer of each part
-# A part keeps about 8 leaves on each level-1 buffer, and a cluster of more than 10 is split again.
-proc level_groups {leaves} {
-  global level_size
-  set groups {}
-  foreach cluster [group_points [lmap leaf $leaves {lrange $leaf 0 2}] [expr {int(ceil([llength $leaves] / double($level_size)))}]] {
-    set members [lindex $cluster 1]
-    if {[llength $members] <= 10} {
-      lappend groups $members
-      continue
-    }
-    set lookup {}
-    foreach leaf $leaves {
-      dict set lookup [lindex $leaf 2] $leaf
-    }
-    foreach piece [group_points [lmap iterm $members {lrange [dict get $lookup $iterm] 0 2}] \
-      [expr {int(ceil([llength $members] / double($level_size)))}]] {
-      lappend groups [lindex $piece 1]
-    }
-  }
-  return $groups
-}
-
-set tap 0
-foreach leaves $tap_parts {
-  set tap_inputs {}
-  set groups {}
-  set sum_x 0.0
-  set sum_y 0.0
-  set all_pins {}
   set lookup {}
   foreach leaf $leaves {
     dict set lookup [lindex $leaf 2] $leaf
   }
-  if {[llength $leaves] <= 12} {
-    foreach leaf $leaves {
-      lassign $leaf x y input pins
-      lappend tap_inputs $input
-      lappend all_pins {*}$pins
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+  set pending [list $leaves]
+  while {[llength $pending]} {
+    set part [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength $part] <= $tap_leaves} {
+      lappend tap_parts $part
+      continue
     }
-    set count [llength $leaves]
-    dict set group_sinks clkbuf_tap_$tap $all_pins
-    lappend groups clkbuf_tap_$tap
-    set level_count 0
-  } else {
-    set count 0
-    foreach members [level_groups $leaves] {
-      set sum_member_x 0.0
-      set sum_member_y 0.0
-      foreach iterm $members {
-        lassign [dict get $lookup $iterm] x y
-        set sum_member_x [expr {$sum_member_x + $x}]
-        set sum_member_y [expr {$sum_member_y + $y}]
-      }
-      lassign [legal_point [expr {$sum_member_x / [llength $members]}] [expr {$sum_member_y / [llength $members]}]] x y
-      set name clkbuf_level_${tap}_$count
-      set level_net [clock_buffer $trunk_master $name $x $y ""]
-      set pins {}
-      foreach iterm $members {
-        $iterm connect $level_net
-        lappend pins {*}[lindex [dict get $lookup $iterm] 3]
-      }
-      lappend tap_inputs [[$block findInst $name] findITerm A]
-      dict set group_sinks $name $pins
-      lappend groups $name
-      lappend all_pins {*}$pins
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
+    foreach piece [group_points [lmap leaf $part {lrange $leaf 0 2}] [expr {int(ceil([llength $part] / double($tap_leaves)))}]] {
+      lappend pending [lmap iterm [lindex $piece 1] {dict get $lookup $iterm}]
     }
-    set level_count $count
   }
-  lassign [legal_point [expr {$sum_x / $count}] [expr {$sum_y / $count}]] tap_x tap_y
-  dict set tap_sinks clkbuf_tap_$tap $groups
-  set srams [llength [lsearch -all -glob $all_pins */clk]]
-  lappend taps [list $tap $tap_x $tap_y $tap_inputs [llength $all_pins] [llength $leaves] $srams $level_count]
-  incr tap
+}
+foreach iterm $sram_clock_pins {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
+  lassign [legal_point $x $y] x y
+  set leaf_net [clock_buffer $leaf_master clkbuf_sram_$name $x $y ""]
+  $iterm connect $leaf_net
+  lappend tap_parts [list [list $x $y [[$block findInst clkbuf_sram_$name] findITerm A] [list "[$inst getName]/clk"]]]
 }
 
+# tap buffers
+# A tap buffer is placed at the mean of its leaves; its input is connected once its feed is built.
+set taps {}
+set tap_sinks {}
+set group_sinks {}
+set tap 0
+foreach leaves $tap_parts {
+  set sum_x 0.0
+  set sum_y 0.0
+  set all_pins {}
+  foreach leaf $leaves {
+    lassign $leaf x y input pins
+    lappend all_pins {*}$pins
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  lassign [legal_point [expr {$sum_x / [llength $leaves]}] [expr {$sum_y / [llength $leaves]}]] tap_x tap_y
+  set tap_net [clock_buffer $trunk_master clkbuf_tap_$tap $tap_x $tap_y ""]
+  foreach leaf $leaves {
+    [lindex $leaf 2] connect $tap_net
+  }
+  dict set group_sinks clkbuf_tap_$tap $all_pins
+  dict set tap_sinks clkbuf_tap_$tap [list clkbuf_tap_$tap]
+  set srams [llength [lsearch -all -glob $all_pins */clk]]
+  lappend taps [list $tap $tap_x $tap_y [llength $all_pins] [llength $leaves] $srams]
+  incr tap
+}
+puts "taps: $tap"
+
 # feeds
-# Each tap has a feed of its own from the trunk or branch stage that reaches it first by the stage model, taking the
-# stage furthest along among those within 8 ps of the first, and counting 4 ps for each feed that a stage already has.
-# Taps are served from the farthest. A feed runs east or west along its stage's channel or row gap, then north or
-# south in the tap's column, with a BUFx16f repeater at most every 100 um. A stage with several feeds drives each
-# through a BUFx16f beside it, so that its net carries only short stubs besides the next stage.
+# A node is a stage's place on the tree, or one of the two points that divide the wire into it in thirds. Each tap is
+# fed from the node that reaches it first by the stage model, taking the nearest among nodes within 8 ps of the first.
+# A node's feeds leave through one splitter placed there on the incoming wire, at most six feeds to it, so the trunk
+# and branch stages drive only their wire and the few inputs along it, and a feed starts at the depth of the stage
+# beside it. A splitter drives a tap within 60 um directly; a farther feed starts with a buffer beside the splitter
+# and has a repeater at most every 100 um. The port's own node feeds nothing, because the port drives its net.
+set direct_reach [expr {60 * $dbu}]
+set split_fanout 6
+
 proc feed {tap from_x from_y to_x to_y net} {
   global trunk_master stage_limit
   set rise [expr {abs($to_y - $from_y)}]
@@ -500,68 +460,117 @@ proc feed {tap from_x from_y to_x to_y net} {
   return [list $net [expr {max(0, $steps - 1)}]]
 }
 
-proc feed_estimates {tap_x tap_y} {
-  global nodes stage_limit feeds_at
-  set estimates {}
-  foreach node $nodes {
-    lassign $node node_net node_x node_y node_arrival
-    set length [expr {abs($tap_x - $node_x) + abs($tap_y - $node_y)}]
-    set segments [expr {max(1, int(ceil($length / double($stage_limit))))}]
-    set penalty [expr {[dict exists $feeds_at [$node_net getName]] ? 4.0 * [dict get $feeds_at [$node_net getName]] : 0.0}]
-    lappend estimates [expr {$node_arrival + $segments * [stage_delay [expr {$length / $segments}]] + $penalty}]
+proc feed_estimate {node tap_x tap_y} {
+  global stage_limit feeds_at direct_reach split_fanout
+  lassign $node node_net node_x node_y node_arrival name
+  set length [expr {abs($tap_x - $node_x) + abs($tap_y - $node_y)}]
+  set estimate $node_arrival
+  if {[dict exists $feeds_at $name]} {
+    set feeds [dict get $feeds_at $name]
+    if {$feeds >= $split_fanout} {
+      return 1e9
+    }
+    set estimate [expr {$estimate + 3.0 * $feeds}]
   }
-  return $estimates
+  if {$length <= $direct_reach} {
+    return [expr {$estimate + [stage_delay $length] - 22.0}]
+  }
+  set segments [expr {max(1, int(ceil($length / double($stage_limit))))}]
+  return [expr {$estimate + $segments * [stage_delay [expr {$length / $segments}]]}]
+}
+
+# A feed runs along its node's channel or row gap, then north or south at the tap. A feed to a tap in the spine passes
+# the trunk and the other feeds there, so each of its two runs may be at most one stage long.
+proc feed_candidates {tap_x tap_y} {
+  global nodes west_edge east_edge stage_limit
+  set allowed {}
+  foreach node [lrange $nodes 1 end] {
+    lassign $node node_net node_x node_y
+    if {$tap_x > $west_edge && $tap_x < $east_edge &&
+        (abs($tap_y - $node_y) > $stage_limit || abs($tap_x - $node_x) > $stage_limit)} continue
+    lappend allowed $node
+  }
+  return $allowed
 }
 
 set feeds_at {}
 set order {}
 foreach entry $taps {
   lassign $entry tap tap_x tap_y
-  lappend order [list $tap [tcl::mathfunc::min {*}[feed_estimates $tap_x $tap_y]]]
+  lappend order [list $tap [tcl::mathfunc::min {*}[lmap node [feed_candidates $tap_x $tap_y] {feed_estimate $node $tap_x $tap_y}]]]
 }
 set sources {}
 foreach item [lsort -real -decreasing -index 1 $order] {
   set tap [lindex $item 0]
   lassign [lindex $taps $tap] tap tap_x tap_y
-  set estimates [feed_estimates $tap_x $tap_y]
+  set candidates [feed_candidates $tap_x $tap_y]
+  set estimates [lmap node $candidates {feed_estimate $node $tap_x $tap_y}]
   set earliest [tcl::mathfunc::min {*}$estimates]
-  foreach node $nodes estimate $estimates {
-    if {$estimate <= $earliest + 8.0} {
+  set shortest 1e18
+  foreach node $candidates estimate $estimates {
+    lassign $node node_net node_x node_y
+    set length [expr {abs($tap_x - $node_x) + abs($tap_y - $node_y)}]
+    if {$estimate <= $earliest + 8.0 && $length < $shortest} {
       set source $node
       set best_arrival $estimate
+      set shortest $length
     }
   }
   dict set sources $tap [list $source $best_arrival]
-  dict incr feeds_at [[lindex $source 0] getName]
+  dict incr feeds_at [lindex $source 4]
 }
 
-foreach entry $taps {
-  lassign $entry tap tap_x tap_y tap_inputs sink_count leaf_count srams level_count
+# A splitter drives at most 200 um of direct wire, about 40 fF with its inputs, and a tap beyond that gets a feed
+# buffer of its own.
+set split_wire [expr {200 * $dbu}]
+set direct_wire {}
+set splits 0
+foreach item [lsort -real -decreasing -index 1 $order] {
+  lassign [lindex $taps [lindex $item 0]] tap tap_x tap_y sink_count leaf_count srams
   lassign [dict get $sources $tap] source best_arrival
-  lassign $source net source_x source_y
-  set source_name [$net getName]
-  if {[dict get $feeds_at $source_name] > 1} {
+  lassign $source input source_x source_y arrival name
+  set length [expr {abs($tap_x - $source_x) + abs($tap_y - $source_y)}]
+  set repeaters 0
+  set split_name clkbuf_split_$name
+  if {[$block findInst $split_name] eq "NULL"} {
+    clock_buffer $trunk_master $split_name {*}[legal_point $source_x [expr {$source_y + 2 * $dbu}]] $input
+    incr splits
+  }
+  set net [[[$block findInst $split_name] findITerm Y] getNet]
+  set direct [expr {$length <= $direct_reach && ([dict exists $direct_wire $split_name] ? [dict get $direct_wire $split_name] : 0) + $length <= $split_wire}]
+  if {$direct} {
+    dict incr direct_wire $split_name [expr {int($length)}]
+  } else {
     set net [clock_buffer $trunk_master clkbuf_feed_${tap}_0 $source_x $source_y $net]
+    lassign [feed $tap $source_x $source_y $tap_x $tap_y $net] net repeaters
+    incr repeaters
   }
-  lassign [feed $tap $source_x $source_y $tap_x $tap_y $net] net repeaters
-  set tap_net [clock_buffer $trunk_master clkbuf_tap_$tap $tap_x $tap_y $net]
-  foreach iterm $tap_inputs {
-    $iterm connect $tap_net
-  }
-  puts [format "tap %2d: %4d sinks, %3d leaves, %d SRAMs, %2d level-1 buffers, at %.0f %.0f um, fed from %s with %d repeaters, estimate %.0f ps" \
-    $tap $sink_count $leaf_count $srams $level_count [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}] \
-    $source_name $repeaters $best_arrival]
+  [[$block findInst clkbuf_tap_$tap] findITerm A] connect $net
+  puts [format "tap %3d: %4d sinks, %2d leaves, %d SRAMs, at %.0f %.0f um, fed at %s over %.0f um with %d buffers, estimate %.0f ps" \
+    $tap $sink_count $leaf_count $srams [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}] \
+    $name [expr {$length / double($dbu)}] $repeaters $best_arrival]
 }
+puts "splitters: $splits"
 
-foreach chain $branch_chains {
+# Trunk and branch stages whose output drives nothing are taken out, from the end of each chain.
+set removed_stages 0
+foreach chain [concat [list $trunk_chain] $branch_chains] {
   foreach name [lreverse $chain] {
     set inst [$block findInst $name]
     set output [[$inst findITerm Y] getNet]
-    if {[llength [$output getITerms]] > 1} break
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} break
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
+    incr removed_stages
   }
 }
+puts "trunk and branch stages taken out: $removed_stages"
 
 # mgmt_clk tree
 clock_tree_synthesis \
@@ -575,21 +584,33 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 detailed_placement
 
-# trunk rule
-# The extraction rules credit no wider wire on M6 and M7 (a 100 um M6 wire reads 11.9 ohm/um at 0.032 and at 0.16 um
-# width), so trunk, branch and feed nets keep the minimum width and take double spacing on M6 and M7. Their M4 and M5
-# spacing of 0.6 um costs more tracks than a global-routing cell holds, which keeps the global router off those layers
-# for these nets (it put most of them on M4 and M5 otherwise). Only the via landings at the buffer pins use M4 and M5.
-create_ndr -name clock_trunk -spacing {M4:M5 0.6 M6:M7 0.064}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_nets {}
+# clock layers
+# Every net of the tree above the leaves routes on M6 and M7 by the global router's clock layer range, here and in the
+# routing stage, so that the balance is measured on the layers that the routed tree keeps. The range applies to nets
+# of type CLOCK, so the leaf nets, which end on register and SRAM clock pins, are typed as signal nets and route on
+# M2 to M7 with the other short nets.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set tree_nets 0
+set leaf_nets 0
 foreach net [$block getNets] {
-  if {[regexp {^clknet_(trunk|branch|feed)_} [$net getName]]} {
-    $net setNonDefaultRule $trunk_rule
-    lappend trunk_nets $net
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|ICG)} [$master getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {$leaf} {
+    $net setSigType SIGNAL
+    incr leaf_nets
+  } else {
+    incr tree_nets
   }
 }
-puts "trunk, branch and feed nets: [llength $trunk_nets]"
+puts "clock nets on M6 and M7: $tree_nets, leaf nets typed as signal: $leaf_nets"
 
 # parasitics of the tree as routed
 # Balancing reads the clock nets from a global route of the core_clk tree alone, so that each net is timed on the
@@ -650,7 +671,7 @@ proc slow_arrival {pin_name} {
   return $arrival
 }
 
-# latest and earliest arrival at SS of each group of sinks below a level-1 buffer, or below a tap without one
+# latest and earliest arrival at SS of the sinks of each tap
 proc group_arrivals {} {
   global group_sinks
   set arrivals {}
@@ -692,24 +713,17 @@ proc report_taps {label arrivals} {
   return $all_latest
 }
 
-# Delay stages go in front of a tap or level-1 buffer, or come out from there.
-set delay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+# Delay stages go in front of a tap buffer, or come out from there.
 set delay_index 0
 set removed {}
-proc adjust_stages {inst_name count} {
-  global block delay_master delay_index removed
+proc set_stages {inst_name chain} {
+  global block delay_index removed
+  lassign $chain masters tap_master
   set inst [$block findInst $inst_name]
-  set changed 0
-  for {} {$count > 0} {incr count -1} {
-    set input [$inst findITerm A]
-    lassign [$input getAvgXY] found x y
-    set delayed [clock_buffer $delay_master clkbuf_delay_$delay_index $x $y [$input getNet]]
-    $input disconnect
-    $input connect $delayed
-    incr delay_index
-    incr changed
+  if {[[$inst getMaster] getName] ne $tap_master} {
+    $inst swapMaster [[ord::get_db] findMaster $tap_master]
   }
-  for {} {$count < 0} {incr count} {
+  while 1 {
     set input [$inst findITerm A]
     set stage_inst [[[$input getNet] getFirstOutput] getInst]
     if {![string match clkbuf_delay_* [$stage_inst getName]]} break
@@ -720,34 +734,53 @@ proc adjust_stages {inst_name count} {
     [$stage_inst findITerm Y] disconnect
     lappend removed [list $stage_inst $stage_net]
     $input connect $feed_net
-    incr changed
   }
-  return $changed
+  foreach master $masters {
+    set input [$inst findITerm A]
+    lassign [$input getAvgXY] found x y
+    set delayed [clock_buffer [[ord::get_db] findMaster $master] clkbuf_delay_$delay_index $x $y [$input getNet]]
+    $input disconnect
+    $input connect $delayed
+    incr delay_index
+  }
+}
+
+# A chain of SLVT BUFx6f stages of about 14.2 ps at SS, with up to three LVT BUFx6f stages of about 17.0 ps in place
+# of SLVT ones, and an LVT tap buffer for about 5.5 ps more where that comes nearer, which sets a delay to within 3 ps
+# rather than 7. LVT slows by about 10% more than SLVT from FF to SS, so each LVT stage moves a chain by about 1 ps at
+# FF against the tree around it; RVT would move it twice as much and is left out. Returns the chain's masters and the
+# tap buffer's master.
+proc delay_chain {delay} {
+  set best [list {} BUFx16f_ASAP7_75t_SL]
+  set best_error [expr {abs($delay)}]
+  foreach {tap_master tap_delay} {BUFx16f_ASAP7_75t_SL 0.0 BUFx16f_ASAP7_75t_L 5.5} {
+    for {set lvt 0} {$lvt <= 3} {incr lvt} {
+      set slvt [expr {max(0, int(round(($delay - $tap_delay - 17.0 * $lvt) / 14.2)))}]
+      set error [expr {abs($delay - $tap_delay - 14.2 * $slvt - 17.0 * $lvt)}]
+      if {$error < $best_error - 0.5} {
+        set best_error $error
+        set best [list [concat [lrepeat $lvt BUFx6f_ASAP7_75t_L] [lrepeat $slvt BUFx6f_ASAP7_75t_SL]] $tap_master]
+      }
+    }
+  }
+  return $best
 }
 
 # tap balance
-# Every group of sinks is brought up to the latest group's arrival with SLVT BUFx6f delay stages of about 14 ps at SS
-# each, rounded to the nearest stage: first in front of the tap buffer, by the deficit of the tap's latest group, then in
-# front of each level-1 buffer by what remains. One trim pass follows on a fresh route of the tree, which adds or
-# removes stages by the same rule against the first pass's latest.
-set delay_stage 14.0
+# Every tap is brought up to the latest tap's arrival by a delay chain in front of its buffer. One trim pass follows on
+# a fresh route of the tree, which sets each chain again for what is left over.
 route_clock
 set arrivals [group_arrivals]
 set target [report_taps "before balancing" $arrivals]
+set planned {}
 foreach pass {balance trim} {
   set changed 0
   dict for {tap groups} $tap_sinks {
-    set latest 0.0
-    foreach group $groups {
-      set latest [expr {max($latest, [lindex [dict get $arrivals $group] 0])}]
-    }
-    set count [expr {int(round(($target - $latest) / $delay_stage))}]
-    incr changed [adjust_stages $tap $count]
-    if {[llength $groups] == 1 && [lindex $groups 0] eq $tap} continue
-    foreach group $groups {
-      set remaining [expr {$target - [lindex [dict get $arrivals $group] 0] - $count * $delay_stage}]
-      incr changed [adjust_stages $group [expr {int(round($remaining / $delay_stage))}]]
-    }
+    set residual [expr {$target - [lindex [dict get $arrivals $tap] 0]}]
+    if {$pass eq "trim" && abs($residual) < 3.0} continue
+    dict set planned $tap [expr {max(0.0, ([dict exists $planned $tap] ? [dict get $planned $tap] : 0.0) + $residual)}]
+    set_stages $tap [delay_chain [dict get $planned $tap]]
+    incr changed
   }
   if {$changed == 0} break
   detailed_placement
@@ -760,17 +793,24 @@ foreach entry $removed {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
 }
-puts "delay stages: [expr {$delay_index - [llength $removed]}], taken out in the trim: [llength $removed]"
+set stage_count 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_delay_* [$inst getName]]} {
+    incr stage_count
+  }
+}
+puts "delay stages: $stage_count"
 
 # per-layer use of the trunk and feed nets in the global route
 set layer_lengths {}
-foreach net $trunk_nets {
+foreach net [$block getNets] {
+  if {![regexp {^clknet_(trunk|branch|split|feed)_} [$net getName]]} continue
   foreach guide [$net getGuides] {
     set box [$guide getBox]
     dict incr layer_lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
   }
 }
-puts "trunk, branch and feed guides by layer (um): [join [lmap {layer length} $layer_lengths {format %s:%.0f $layer [expr {$length / double($dbu)}]}]]"
+puts "trunk, branch, splitter and feed guides by layer (um): [join [lmap {layer length} $layer_lengths {format %s:%.0f $layer [expr {$length / double($dbu)}]}]]"
 
 # SRAM clock pins against their taps
 dict for {tap groups} $tap_sinks {
@@ -785,7 +825,7 @@ dict for {tap groups} $tap_sinks {
 
 # The trunk, feeds, tap buffers and delay stages keep their size and rule through repair.
 foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_(trunk|branch|feed|tap|delay)_} [$inst getName]]} {
+  if {[regexp {^clkbuf_(trunk|branch|split|feed|tap|delay)_} [$inst getName]]} {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
   }

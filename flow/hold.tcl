@@ -31,7 +31,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2

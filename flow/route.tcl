@@ -27,24 +27,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 # layers
 # Signals and clocks stay on M2 to M7, leaving M8 and M9 to the grid. M2 and M3 lose more capacity than the upper layers
-# to leave room for pin access, which the placement estimate (M3 at 23% usage) can afford.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# to leave room for pin access, which the placement estimate (M3 at 23% usage) can afford. The clock range holds the
+# tree above the leaves on M6 and M7, as in the tree stage, which typed the leaf nets as signal nets.
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
-
-# trunk rule
-# The tree stage balances on a route of the tree under clock_trunk, whose 0.6 um spacing on M4 and M5 keeps the trunk
-# and feeds on M6 and M7. The routing stage takes the rule off before its global route: under the rule every
-# incremental update of the repair ran three to six times slower (4.4 s a hold buffer against 0.8 s, about 3.5 hours for
-# the stage's 3,000 hold buffers), the first global route took 26 minutes against 3.5, and the router dropped the rule
-# on congested feeds anyway (runs signoff-07, signoff-08 and route-03). Without it the tree reads 441.2 ps of insertion
-# and 55.8 ps of skew at SS on the global route, against 403.2 ps and 39.7 ps under it.
-foreach net [$block getNets] {
-  if {[regexp {^clknet_(trunk|branch|split|feed)_} [$net getName]]} {
-    $net setNonDefaultRule NULL
-  }
-}
 
 # global route
 utl::teeStringBegin
@@ -147,8 +135,8 @@ write_db $backend/route.odb
 
 # trunk layers after routing
 # Every trunk, branch, splitter and feed net is listed in trunk_layers.txt with its wire length on each layer, and the
-# share of all their wire on M6 and M7 closes the file. It is a record for the floorplan note, not a check, since the
-# routing stage no longer keeps the rule that held these nets on M6 and M7.
+# share of all their wire on M6 and M7 closes the file, so that the layer range can be seen to hold after detailed
+# routing.
 set trunk_report [open $backend/trunk_layers.txt w]
 set trunk_nets 0
 set unrouted 0
