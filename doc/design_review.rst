@@ -266,7 +266,7 @@ The clock section was rewritten for a fourth tree: trunk stages that drive only 
      - The claim that the estimate holds on M6 rests on 49 um of wire; about 60 ps of the far path's wire delay is on M6.
      - low
      - Measure M6 on a routed database of the new tree before relying on it, and budget 10 ps for it until then.
-     - routing trial of run clock-05
+     - routing trial of run clock-05: on 3,800 um of M6 the extraction reads the capacitance at 89% and the resistance at 125% of the estimate, and on 8,832 um of M7 both within 2%; the routed tree read 381.8 ps of insertion at SS against 381.7 ps at its tree stage
    * - C25
      - The plan gives no count of delay stages; about 800 BUFx6f stages at about 2.7 uW each add about 2.2 mW at TT.
      - low
@@ -277,3 +277,8 @@ The clock section was rewritten for a fourth tree: trunk stages that drive only 
      - low
      - The pins section says why the registers sit at the east end without that claim.
      - the specification's pins section
+   * - C27
+     - Found in run clock-05, not in the review: on the routing trial of the fourth tree the ECO stage's incremental route stopped on lost pin access (DRT-1231) at the scan input of a bank register whose net had kept its wires, as in runs eco-03, eco-04 and signoff-05, and the route it started again in the same session stalled at 150 markers, as the full reroute after failed incremental routes did in run signoff-05.
+     - medium
+     - When the incremental route fails, the stage runs again in a fresh session with every signal net rerouted (``flow/backend.mk``). The cause of the lost access is not proved (run eco-05).
+     - the fallback's run on the same database in run clock-05

@@ -390,9 +390,9 @@ Balancing
 
 Taps are balanced after the tree is built, on a global route of the ``core_clk`` tree alone with the platform's layer resistance and capacitance. Each tap is brought up to the latest tap's arrival by a chain of SLVT BUFx6f delay stages of about 14.2 ps at SS in front of its buffer, in which up to three LVT BUFx6f stages of about 17.0 ps take the place of SLVT ones, so that a chain is set to within 3 ps. LVT slows by 6% more than SLVT from FF to SS, so three LVT stages move a chain by about 2 ps at FF against the tree around it. RVT would move it three times as much and is not used. One trim pass on a fresh route of the tree sets each chain again for what is left. Trunk, branch, splitter, feed, tap and delay buffers and their nets are dont_touch, so repair keeps them.
 
-The estimate holds on M6 and M7 and not below. On the extraction of release 1.0's routed database (run release-1.0), a fit of the extracted capacitance and resistance of 77 trunk and feed nets to their wire length on each layer gives the values below. On M7 the extraction is within 7% of the estimate. On M4 and M5 it reads the capacitance at 68% to 75% of the estimate, which is why the balance of release 1.0, made on the estimate with the trunk held on M6 and M7 by a spacing rule, no longer held once the routing stage put most of that wire on M4 and M5. The fit has only 49 um of M6, so M6 is taken at the estimate.
+The estimate holds on M6 and M7 and not below. A fit of the extracted capacitance and resistance of each trunk, branch, splitter and feed net to its wire length on each layer gives the values below, on the extraction of release 1.0's routed database (77 nets, most of their wire on M4 and M5) and on that of the routing trial of the fourth tree (171 nets, 98% of their wire on M6 and M7, run clock-05). On M7 the extraction is within 2% of the estimate. On M6 it reads the capacitance at 89% and the resistance at 125% of the estimate, so the wire's delay within about 12% of it. On M4 and M5 it reads the capacitance at 68% to 75% of the estimate, which is why the balance of release 1.0, made on the estimate with the trunk held on M6 and M7 by a spacing rule, no longer held once the routing stage put most of that wire on M4 and M5. The tree of the routing trial read 381.8 ps of insertion at SS on the extraction, against 381.7 ps at its tree stage.
 
-.. list-table:: Clock wire per layer, estimate and extraction of release 1.0
+.. list-table:: Clock wire per layer, estimate and extraction
    :header-rows: 1
 
    * - layer
@@ -405,13 +405,18 @@ The estimate holds on M6 and M7 and not below. On the extraction of release 1.0'
      - 18.6, 19.3 ohm/um
      - 0.189, 0.172 fF/um
      - 0.128 fF/um
+   * - M6
+     - 11.9 ohm/um
+     - 14.9 ohm/um
+     - 0.176 fF/um
+     - 0.157 fF/um
    * - M7
      - 12.5 ohm/um
-     - 12.9 ohm/um
+     - 12.6 ohm/um
      - 0.147 fF/um
-     - 0.157 fF/um
+     - 0.149 fF/um
 
-The ECO stage balances the taps again on the extraction of the routed wires, before its repair (``flow/clock_balance.tcl``). It takes each tap as it would arrive without its delay stages, makes the latest of these the target, and sets the chains with each chain's own measured stage delay. With the tree on M6 and M7 in both stages, this step is expected to trim only.
+The ECO stage balances the taps again on the extraction of the routed wires, before its repair (``flow/clock_balance.tcl``). It takes each tap as it would arrive without its delay chain and makes the latest of these the target. A tap more than 3 ps from the target is trimmed with the fewest changes: stages laid in front of it or taken out from its side, or its buffer's threshold voltage changed, each stage counted at its chain's own measured delay. With the tree on M6 and M7 in both stages, the step trims and does not rebuild the chains.
 
 Insertion budget
 ^^^^^^^^^^^^^^^^

@@ -44,11 +44,14 @@ $(BUILD_BACKEND)/final.odb: $(BUILD_BACKEND)/route.hash $(BUILD_BACKEND)/cts.odb
 	$(OPENROAD) -log $(BUILD_BACKEND)/route.log flow/route.tcl
 
 # The ECO keeps the routed database as it is when nothing needs repair. Its hold pass works on the extraction of the
-# rerouted wires, made in a session of its own as before the repair.
+# rerouted wires, made in a session of its own as before the repair. When the incremental route fails, the stage runs
+# again in a fresh session with every signal net rerouted, because a route started after a failed one in the same
+# session stalled (runs signoff-05 and clock-05).
 $(BUILD_BACKEND)/eco.odb: $(BUILD_BACKEND)/eco.hash $(BUILD_BACKEND)/final.odb
 	EXTRACT_DB=$(BUILD_BACKEND)/final.odb EXTRACT_SPEF=$(BUILD_BACKEND)/final.spef \
 		$(OPENROAD) -log $(BUILD_BACKEND)/extract.log flow/extract.tcl
-	$(OPENROAD) -log $(BUILD_BACKEND)/eco.log flow/eco.tcl
+	$(OPENROAD) -log $(BUILD_BACKEND)/eco.log flow/eco.tcl \
+		|| ECO_ROUTE=full $(OPENROAD) -log $(BUILD_BACKEND)/eco_full.log flow/eco.tcl
 	EXTRACT_DB=$(BUILD_BACKEND)/eco_routed.odb EXTRACT_SPEF=$(BUILD_BACKEND)/eco_routed.spef \
 		$(OPENROAD) -log $(BUILD_BACKEND)/extract_routed.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD_BACKEND)/hold.log flow/hold.tcl

@@ -2,27 +2,50 @@
 #
 # The tree stage balances the core_clk taps on a global route of the tree alone, with the platform's layer values.
 # Those hold within 7% on M7, where the tree's wires stay, but the routed wires still differ from their guides by a few
-# ps a stage. Here the delay chain in front of each tap is set again from the extracted arrivals at SS. Each tap is
-# taken as it would arrive without its chain, the latest of those is the target, and every tap is brought to it with
-# the tree stage's mix of SLVT and LVT BUFx6f stages. A stage's delay is scaled by what the tap's own chain measures,
-# or by the mean of all chains where the tap has none. A chain that changes is taken out and laid again; new stages
-# take the place of the input pin they drive and are legalized with the repair's cells.
+# ps a stage. Here each tap is taken as it would arrive without its delay chain, the latest of those is the target,
+# and a tap more than 3 ps from it is trimmed with the fewest changes: SLVT or LVT BUFx6f stages laid in front of the
+# tap buffer, stages nearest the tap taken out, or the tap buffer's threshold voltage changed. A stage's delay is
+# scaled by what the tap's own chain measures, or by the mean of all chains where the tap has none. New stages take the
+# place of the input pin they drive and are legalized with the repair's cells.
 
 # Nominal stage delays at SS in the tree's chains, as in the tree stage (flow/cts.tcl).
 set balance_unit {BUFx6f_ASAP7_75t_SL 14.2 BUFx6f_ASAP7_75t_L 17.0}
 
-# SLVT stages with up to three LVT stages in their place, and an LVT tap buffer where that comes nearer, to within
-# 3 ps of a delay in nominal ps. Returns the chain's masters and the tap buffer's master.
-proc balance_chain {delay} {
-  set best [list {} BUFx16f_ASAP7_75t_SL]
-  set best_error [expr {abs($delay)}]
-  foreach {tap_master tap_delay} {BUFx16f_ASAP7_75t_SL 0.0 BUFx16f_ASAP7_75t_L 5.5} {
+# the fewest changes that move a chain by a delay in nominal ps, to within 3 ps: SLVT and LVT stages to lay, the count
+# of stages to take out from the tap's side, and the tap buffer's master
+proc balance_trim {delta stages tap_master} {
+  global balance_unit
+  set best [list {} 0 $tap_master]
+  set best_error [expr {abs($delta)}]
+  set best_changes 0
+  set tap_options [list $tap_master 0.0]
+  if {$tap_master eq "BUFx16f_ASAP7_75t_SL"} {
+    lappend tap_options BUFx16f_ASAP7_75t_L 5.5
+  } else {
+    lappend tap_options BUFx16f_ASAP7_75t_SL -5.5
+  }
+  foreach {master tap_delay} $tap_options {
+    set tap_change [expr {$master ne $tap_master}]
     for {set lvt 0} {$lvt <= 3} {incr lvt} {
-      set slvt [expr {max(0, int(round(($delay - $tap_delay - 17.0 * $lvt) / 14.2)))}]
-      set error [expr {abs($delay - $tap_delay - 14.2 * $slvt - 17.0 * $lvt)}]
-      if {$error < $best_error - 0.5} {
+      for {set slvt 0} {$slvt <= 30} {incr slvt} {
+        set error [expr {abs($delta - $tap_delay - 14.2 * $slvt - 17.0 * $lvt)}]
+        set changes [expr {$slvt + $lvt + $tap_change}]
+        if {$error < $best_error - 0.5 || ($error < $best_error + 0.5 && $changes < $best_changes)} {
+          set best_error $error
+          set best_changes $changes
+          set best [list [concat [lrepeat $lvt BUFx6f_ASAP7_75t_L] [lrepeat $slvt BUFx6f_ASAP7_75t_SL]] 0 $master]
+        }
+      }
+    }
+    set taken 0.0
+    for {set count 1} {$count <= [llength $stages]} {incr count} {
+      set taken [expr {$taken + [dict get $balance_unit [[[lindex $stages [expr {$count - 1}]] getMaster] getName]]}]
+      set error [expr {abs($delta - $tap_delay + $taken)}]
+      set changes [expr {$count + $tap_change}]
+      if {$error < $best_error - 0.5 || ($error < $best_error + 0.5 && $changes < $best_changes)} {
         set best_error $error
-        set best [list [concat [lrepeat $lvt BUFx6f_ASAP7_75t_L] [lrepeat $slvt BUFx6f_ASAP7_75t_SL]] $tap_master]
+        set best_changes $changes
+        set best [list {} $count $master]
       }
     }
   }
@@ -103,14 +126,13 @@ proc balance_chain_delay {inst stages} {
 }
 
 set balance_index 0
-proc balance_set_chain {inst chain} {
+proc balance_set_chain {inst trim} {
   global block balance_index
-  lassign $chain masters tap_master
+  lassign $trim masters count tap_master
   if {[[$inst getMaster] getName] ne $tap_master} {
     $inst swapMaster [[ord::get_db] findMaster $tap_master]
   }
-  set removed 0
-  foreach stage [balance_stages $inst] {
+  foreach stage [lrange [balance_stages $inst] 0 [expr {$count - 1}]] {
     set input [$inst findITerm A]
     set stage_net [$input getNet]
     set feed [[$stage findITerm A] getNet]
@@ -120,9 +142,8 @@ proc balance_set_chain {inst chain} {
     $input connect $feed
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $stage_net
-    incr removed
   }
-  foreach master [lreverse $masters] {
+  foreach master $masters {
     set input [$inst findITerm A]
     lassign [$input getAvgXY] found x y
     set name clkbuf_delay_eco_$balance_index
@@ -136,15 +157,12 @@ proc balance_set_chain {inst chain} {
     $output setSigType CLOCK
     [$stage findITerm Y] connect $output
     $input connect $output
-    $stage setDoNotTouch 1
-    $output setDoNotTouch 1
     incr balance_index
   }
-  return [list [llength $masters] $removed]
 }
 
-# Measures the tree and returns the plan: each tap whose chain changes, with its new list of stage masters. Nothing
-# is changed here.
+# Measures the tree and returns the plan: each tap to trim, with its stages to lay, its count of stages to take out and
+# its buffer's master. Nothing is changed here.
 proc balance_clock {report_file} {
   global block
   sta::worst_slack_cmd max
@@ -163,7 +181,6 @@ proc balance_clock {report_file} {
   set measured 0.0
   set nominal 0.0
   set chains {}
-  set tap_lvt {}
   set bare {}
   set latest_all 0.0
   set earliest_all 1e9
@@ -180,9 +197,7 @@ proc balance_clock {report_file} {
       set earliest_all [expr {min($earliest_all, $time)}]
     }
     set latest_all [expr {max($latest_all, $latest)}]
-    set lvt_tap [expr {[[$tap getMaster] getName] eq "BUFx16f_ASAP7_75t_L" ? 5.5 : 0.0}]
     dict set bare [$tap getName] [expr {$latest - $delay}]
-    dict set tap_lvt [$tap getName] $lvt_tap
   }
   if {$nominal == 0.0} {
     error "clock balance: the tree has no delay stages to measure a stage by"
@@ -193,7 +208,7 @@ proc balance_clock {report_file} {
     set target [expr {max($target, $time)}]
   }
 
-  # chains to set
+  # taps to trim
   set plan {}
   set added 0
   set removed 0
@@ -202,15 +217,15 @@ proc balance_clock {report_file} {
     set name [$tap getName]
     lassign [dict get $chains $name] delay chain_nominal stages
     set tap_scale [expr {$chain_nominal > 0 ? $delay / $chain_nominal : $scale}]
-    set chain [balance_chain [expr {($target - [dict get $bare $name]) / $tap_scale + [dict get $tap_lvt $name]}]]
-    lassign $chain masters tap_master
-    set before [lsort [lmap stage $stages {[$stage getMaster] getName}]]
-    if {[lsort $masters] ne $before || $tap_master ne [[$tap getMaster] getName]} {
-      lappend plan [list $name $chain]
-      incr added [llength $masters]
-      incr removed [llength $stages]
-    }
-    lappend lines [format "%s %d->%d stages, %s" $name [llength $stages] [llength $masters] $tap_master]
+    set residual [expr {$target - [dict get $bare $name] - $delay}]
+    if {abs($residual) <= 3.0} continue
+    set trim [balance_trim [expr {$residual / $tap_scale}] $stages [[$tap getMaster] getName]]
+    lassign $trim masters count tap_master
+    if {![llength $masters] && $count == 0 && $tap_master eq [[$tap getMaster] getName]} continue
+    lappend plan [list $name $trim]
+    incr added [llength $masters]
+    incr removed $count
+    lappend lines [format "%s %+.1f ps: %d stages laid, %d taken out, %s" $name $residual [llength $masters] $count $tap_master]
   }
 
   set report [open $report_file a]
@@ -218,7 +233,7 @@ proc balance_clock {report_file} {
     [format "clock balance: sinks %.1f to %.1f ps at SS as extracted, skew %.1f ps" $earliest_all $latest_all \
       [expr {$latest_all - $earliest_all}]] \
     [format "clock balance: chains measure %.3f of their nominal delay, target %.1f ps without chains" $scale $target] \
-    [format "clock balance: chains set again %d, stages laid %d, taken out %d" [llength $plan] $added $removed]] {
+    [format "clock balance: taps trimmed %d of %d, stages laid %d, taken out %d" [llength $plan] [llength $taps] $added $removed]] {
     puts $line
     puts $report $line
   }
@@ -229,14 +244,14 @@ proc balance_clock {report_file} {
   return $plan
 }
 
-# Sets the planned chains. The ECO stage calls this inside the router's incremental mode, so that every net it
+# Sets the planned trims. The ECO stage calls this inside the router's incremental mode, so that every net it
 # creates or changes is routed with the repair's: a net made before that mode starts has no wire to take off and is
 # not seen by the router, and three such stage nets were left unrouted (run signoff-09).
 proc balance_apply {plan} {
   global block
   foreach item $plan {
-    lassign $item name chain
-    balance_set_chain [$block findInst $name] $chain
+    lassign $item name trim
+    balance_set_chain [$block findInst $name] $trim
   }
 }
 

@@ -71,7 +71,11 @@ delay stages              331          713
 all                       920          1,352
 ========================  ===========  ========
 
-The clock gates and their 686 clones are the same. The 145 small taps each carry a chain, so delay stages doubled.
+The clock gates and their 686 clones are the same. On the tree stage's databases at TT, with the placement estimate
+and the timer's default activity (the clocks at their frequency, data at its default toggle rate), OpenSTA's clock
+group reads 14.4 mW for release 1.0's tree and 16.8 mW for trial 15. The workload's figure for release 1.0 on its
+sign-off extraction is 11.8 mW, so the new tree's would be about 2 mW higher on the same reading; that waits for the
+release run. The 145 small taps each carry a chain, so delay stages doubled.
 The tree stage's hold repair on the placement estimate inserted 4,588 buffers, against 2,838 for release 1.0's tree:
 the small taps share less of the tree, and the 5% derates act on the unshared part.
 

@@ -210,25 +210,8 @@ table $output {stage cell "location (um)" "output arrival (ps)"} $rows
 puts $output ".. trunk end\n"
 
 # taps and their feeds
-# A tap's feed is every buffer between the trunk stage that drives it and the tap buffer: feed repeaters and splitters
-# (clkbuf_feed_*, clkbuf_split_*) and the delay stages in front of the tap (clkbuf_delay_*). Below the tap, the level-1
-# buffers (clkbuf_level_*) may have delay stages of their own.
-proc delay_stages_before {inst} {
-  set count 0
-  while 1 {
-    set driver [driver_of [[$inst findITerm A] getNet]]
-    if {$driver eq "NULL" || ![string match clkbuf_delay_* [$driver getName]]} break
-    incr count
-    set inst $driver
-  }
-  return $count
-}
-set level_buffers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_level_(\d+)_\d+$} [$inst getName] -> tap]} {
-    dict lappend level_buffers $tap $inst
-  }
-}
+# A tap's feed is every buffer between the trunk or branch stage whose wire it leaves and the tap buffer: the splitter,
+# feed buffers (clkbuf_split_*, clkbuf_feed_*) and the delay stages in front of the tap (clkbuf_delay_*).
 set tap_sinks 0
 set rows {}
 for {set tap 0} {[set tap_buffer [$block findInst clkbuf_tap_$tap]] ne "NULL"} {incr tap} {
@@ -238,10 +221,10 @@ for {set tap 0} {[set tap_buffer [$block findInst clkbuf_tap_$tap]] ne "NULL"} {
   while 1 {
     set driver [driver_of [[$inst findITerm A] getNet]]
     if {$driver eq "NULL"} {
-      puts "FAIL tap $tap has no trunk stage above it"
+      puts "FAIL tap $tap has no trunk or branch stage above it"
       exit 1
     }
-    if {[string match clkbuf_trunk_* [$driver getName]]} {
+    if {[regexp {^clkbuf_(trunk|branch)_} [$driver getName]]} {
       set source $driver
       break
     }
@@ -257,12 +240,10 @@ for {set tap 0} {[set tap_buffer [$block findInst clkbuf_tap_$tap]] ne "NULL"} {
   }
   set delays [llength [lsearch -all -glob [lmap inst $chain {$inst getName}] clkbuf_delay_*]]
   set feeds [expr {[llength $chain] - $delays}]
-  set levels 0
-  set level_delays 0
-  if {[dict exists $level_buffers $tap]} {
-    foreach inst [dict get $level_buffers $tap] {
-      incr levels
-      incr level_delays [delay_stages_before $inst]
+  set leaves 0
+  foreach iterm [[[$tap_buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr leaves
     }
   }
   set arrivals {}
@@ -275,8 +256,8 @@ for {set tap 0} {[set tap_buffer [$block findInst clkbuf_tap_$tap]] ne "NULL"} {
   }
   lassign [stats $arrivals] early mean late
   lassign [$tap_buffer getLocation] x y
-  lappend rows [list $tap "[um $x], [um $y]" [string range [$source getName] 13 end] $feeds [format %.0f [um $length]] \
-    $delays "$levels ($level_delays)" [llength $arrivals] [format "%.1f (%.1f to %.1f)" $mean $early $late]]
+  lappend rows [list $tap "[um $x], [um $y]" [string range [$source getName] 7 end] $feeds [format %.0f [um $length]] \
+    $delays $leaves [llength $arrivals] [format "%.1f (%.1f to %.1f)" $mean $early $late]]
 }
 set all_sinks {}
 foreach pin [sinks_below [[$block findBTerm core_clk] getNet]] {
@@ -291,7 +272,7 @@ set placement [expr {$tap_sinks == [llength $all_sinks] ? "all of them below the
 puts $output ".. taps begin\n"
 puts $output [format "The tree of ``core_clk`` has %s sinks (flops and SRAM clock pins), %s. Their latest arrival at SS is %.1f ps on average and %.1f ps at most, with %.1f ps between the earliest and the latest sink.\n" \
   [thousands [llength $all_sinks]] $placement $mean $late [expr {$late - $early}]]
-table $output {tap "location (um)" "trunk stage" "feed buffers" "feed (um)" "delay stages at the tap" "level-1 buffers (their delay stages)" sinks "insertion at SS, mean (range) in ps"} $rows
+table $output {tap "location (um)" "stage above" "feed buffers" "feed (um)" "delay stages at the tap" leaves sinks "insertion at SS, mean (range) in ps"} $rows
 puts $output ".. taps end\n"
 
 # power grid
