@@ -241,7 +241,7 @@ The clock section was rewritten for a fourth tree: trunk stages that drive only 
      - The budget reads 372.7 ps against the 350 ps limit, 397.7 ps with the 25 ps margin, and the plan keeps the tree.
      - high
      - Not fixed. Of the review's three remedies, double-width trunk wire gains nothing, because the extraction rules credit no wider wire on M6 and M7 (case C6); taps hung directly on the last wire of a branch or of the trunk, tried together with a 120 um limit on a splitter's direct wire, made the latest tap 23 ps later at the tree stage (run clock-05), because the same wire feeds the splitters before it. The insertion delay stays listed in signoff/pending with the best figure.
-     - tree stage and global route of run clock-05; own check ``clock-report``
+     - tree stage, global route and routing trial of run clock-05: 369.9 ps and 35.7 ps at SS after the ECO stage, against 368.1 ps and 44.4 ps for release 1.0; own check ``clock-report``
    * - C20
      - The return registers of a bottom-row range bank sit 53 to 90 um below the lower row gap, so their tap can need a feed buffer and land later than the budget's path, and a splitter with six 60 um feeds carries about 67 fF.
      - medium
@@ -256,7 +256,7 @@ The clock section was rewritten for a fourth tree: trunk stages that drive only 
      - Delay chains balance at SS, but buffer delay falls by 1.62 times at FF while wire delay does not, so taps with long chains near the root arrive 33 to 40 ps earlier than the far taps at FF, and every chain lies on the unshared part of the clock paths it serves, where the 5% derates act.
      - medium
      - Not fixed in the structure: feeding the early taps from later nodes, as proposed, would run feeds back along the trunk, which the feed rule forbids. The FF skew is reported beside the SS figures, and hold is repaired at FF in both modes with its margin.
-     - own check ``clock-report`` at FF; sign-off hold at FF in both modes
+     - own check ``clock-report`` at FF (49.1 ps of skew at FF after the ECO stage on the routing trial of run clock-05, 51.2 ps in release 1.0); sign-off hold at FF in both modes, in release 1.1
    * - C23
      - Short chains cannot be set within 3 ps: the reachable delays are 0, 14.2 or 17.0 ps, then 28.4 to 34.0 ps, which leaves errors of up to 7.1 ps at the taps nearest the target.
      - low
@@ -281,4 +281,4 @@ The clock section was rewritten for a fourth tree: trunk stages that drive only 
      - Found in run clock-05, not in the review: on the routing trial of the fourth tree the ECO stage's incremental route stopped on lost pin access (DRT-1231) at the scan input of a bank register whose net had kept its wires, as in runs eco-03, eco-04 and signoff-05, and the route it started again in the same session stalled at 150 markers, as the full reroute after failed incremental routes did in run signoff-05.
      - medium
      - When the incremental route fails, the stage runs again in a fresh session with every signal net rerouted (``flow/backend.mk``). The cause of the lost access is not proved (run eco-05).
-     - the fallback's run on the same database in run clock-05
+     - the fallback's run on the same database in run clock-05, to no marker in 15 passes

@@ -3,8 +3,9 @@
 # that it changed, which moves the hold slack of short paths: in run signoff-09, after a reroute of every signal net,
 # the worst hold at FF came out at +0.3 ps, under the 5 ps kept inside the block for flat chip timing. This pass reads
 # the extraction of the rerouted wires (flow/extract.tcl, in a session of its own, with the rules that the finishing
-# stage and sign-off use), repairs hold in both modes to its margin with buffers, and routes again only the nets that
-# the new cells changed (flow/eco_route.tcl). When nothing lies under the margin, the database is written on unchanged.
+# stage and sign-off use), repairs slew with the scan enable free and hold in both modes to its margin, and routes again
+# only the nets that the new cells changed (flow/eco_route.tcl). When nothing needs repair, the database is written on
+# unchanged.
 set backend $::env(BUILD_BACKEND)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(NUM_CORES)
@@ -44,6 +45,21 @@ read_spef -corner fast $backend/eco_routed.spef
 # extraction read the same 8.4 ps (run hold-01).
 set hold_margin 8
 
+# The scan enable is constant in both modes, so its own tree is only seen with the enable free.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock core_clk 300 [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en]
+  set_min_delay 0 -from [get_ports scan_en]
+}
+
+proc slew_violations {} {
+  free_scan_enable
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
+
 # worst hold of both modes at both corners, and setup, in ps
 proc report_slack {label} {
   global backend
@@ -62,7 +78,8 @@ proc report_slack {label} {
     }
   }
   set_case_analysis 0 [get_ports scan_en]
-  set line [format "%-8s capacitance violations %d" $label [sta::max_capacitance_violation_count]]
+  set line [format "%-8s slew violations %d, capacitance violations %d" $label [slew_violations] \
+    [sta::max_capacitance_violation_count]]
   puts $line
   puts $report $line
   close $report
@@ -70,18 +87,24 @@ proc report_slack {label} {
 }
 
 file delete $backend/hold_report.txt
-if {[report_slack before] >= $hold_margin} {
-  puts "no hold slack under $hold_margin ps; the database is kept as it is"
+if {[report_slack before] >= $hold_margin && [slew_violations] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  puts "no hold slack under $hold_margin ps and no slew or capacitance violation; the database is kept as it is"
   write_db $backend/eco.odb
   write_def $backend/eco.def
   exit
 }
 
-# repair, in the shift mode and then in the functional mode, as sign-off checks both
+# repair
+# The reroute of the ECO stage moves the slew of long nets as well as hold, so slew is repaired here too, with the scan
+# enable free, then hold in the shift mode and in the functional mode, as sign-off checks both. On the routing trial of
+# the fourth tree the scan enable reached 19 clock gate clones at up to 348 ps against 320 ps on one net of 44 loads,
+# which this repair found and did not split (run clock-05).
 set old_masters [eco_masters $block]
 set old_connections [eco_connections $block]
 remove_fillers
 global_route -start_incremental -allow_congestion
+free_scan_enable
+repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -6,8 +6,8 @@ balanced on the estimate with the trunk held on M6 and M7 by a spacing rule, the
 routed most of the trunk and feeds on M4 and M5, and the extraction read those wires at 68% to 75% of the estimate's
 capacitance, so the balance did not hold (run clock-04). Its trunk stages drove seven to ten feeds each, fifteen feeds
 ran side by side down the spine from the top channel, and three buffers sat below each tap. This run rebuilt the tree
-to the rewritten clock section of the specification and judged it at the tree stage and on the routing stage's global
-route. Every trial started from release 1.0's scan-stitched placement (``scan.odb``) and ran ``flow/cts.tcl`` on
+to the rewritten clock section of the specification and judged it at the tree stage, on the routing stage's global
+route and on one routing trial through the ECO stage. Every trial started from release 1.0's scan-stitched placement (``scan.odb``) and ran ``flow/cts.tcl`` on
 eight threads, or three for the last ones.
 
 Changes
@@ -23,7 +23,8 @@ Changes
 - The tree above the leaves routes on M6 and M7 by the global router's clock layer range in the tree, routing and ECO
   stages; the leaf nets are typed as signal nets. The trunk rule is gone from both stages.
 - Delay chains mix SLVT and LVT BUFx6f stages, and a tap buffer may be LVT as a half step (review case C23).
-- The ECO stage's balance (``flow/clock_balance.tcl``) sets whole chains by the same rule.
+- The ECO stage's balance (``flow/clock_balance.tcl``) trims a tap that lies more than 3 ps from its target with the
+  fewest changes of the same kinds (commit 15ca750).
 
 Trials
 ------
@@ -110,3 +111,80 @@ gate clone (ICGx5)                        388.1    gate clone (ICGx5)           
 
 The new latest sink carries four delay stages, so at the full global route it is not the latest tap of the tree
 stage's own route: routing every net moved that tap by about 10 ps against the others.
+
+Routing trial
+-------------
+
+Trial 13's tree (trial 15 without the LVT half step and the 200 um limit, which came after the routing trial was
+started) went through ``flow/route.tcl`` of commit 2e1c22c on eight threads (13:08 to 14:47), then through the ECO
+stage, its hold pass and the finishing stage on twelve threads, all by hand as ``flow/backend.mk`` runs them.
+
+The routing stage's global route had no overflow and read setup -5.6 ps and hold -7.2 ps at SS before its repair,
+against -19.9 ps and +20.9 ps for release 1.0's; the repair inserted 2,823 hold buffers (3,122 in release 1.0), and
+the detailed route reached no marker after 23,664, 4,554 and 3,847 markers in its first passes. Of the 12,945 um of
+trunk, branch, splitter and feed wire, 12,631 um lie on M6 and M7 (``trunk_layers.txt``). The own check
+``clock-report`` on the routed database, by its own extraction:
+
+==================  ===========================  ===========================
+corner              release 1.0, routed          trial 13, routed
+==================  ===========================  ===========================
+SS                  435.3 ps, skew 122.4 ps      381.8 ps, skew 65.6 ps
+FF                  310.6 ps, skew 89.2 ps       276.0 ps, skew 54.4 ps
+==================  ===========================  ===========================
+
+The insertion at SS equals the tree stage's 381.7 ps, so the balance made on the estimate held once routed; the skew
+did not, because a group of taps came 15 to 30 ps earlier routed than on the tree's own global route.
+
+The ECO stage's balance read the taps without their chains at 363.1 ps at the latest, trimmed 121 of the 145 taps
+(52 with one SLVT stage laid, 46 with an LVT tap buffer alone, 12 with both, 11 with a stage taken out, 9 of them with an LVT tap buffer as well) and predicted
+370.5 ps and 35.0 ps at SS before the reroute. Its incremental route took the wires off 1,691 nets (254 of them clock
+nets: those of the 67 tap buffers whose threshold voltage changed and of the stages laid and taken out). The detailed route read 2,432 and 164
+markers, then stopped in its third pass on lost pin access::
+
+   [ERROR DRT-1231] Pin g_range\[5\].u_bank.bank_data\[72\]$_DFF_P_/SI does not have access point
+   nets of pins without access rerouted: 1 of 1, clock nets 0
+
+The pin's net (the output of the routing stage's hold buffer ``hold30498``) had kept its wires, as in runs eco-03,
+eco-04 and signoff-05. The route started again in the same session reached 150 markers in its fifth pass and kept
+them to its thirtieth (101 shorts, most of them with VDD or VSS), and the stage stopped with exit 1, as it must. The
+recipe in ``flow/backend.mk`` now runs the stage again in a fresh session with every signal net rerouted when the
+incremental route fails (review case C27), and that is what this trial ran next.
+
+The stage in a fresh session with every net rerouted made the same balance and repair (858 cells added or resized,
+38 of them for slew and 687 hold buffers), took the wires off all 73,666 signal nets and routed them to no marker in
+15 passes (23,562, 4,464, 3,967, 144, 24, 15, 15, 1, ... 0), with no antenna violation. The hold pass then found
++5.2 ps of hold at FF in the functional mode, inserted 3 buffers and routed their 6 nets, which gave +11.6 ps; setup
+at SS read +7.1 ps on that extraction. The own check ``clock-report`` on the rerouted database, by its own
+extraction:
+
+==================  ===========================  ===========================
+corner              release 1.0, after its ECO   trial 13, after its ECO
+==================  ===========================  ===========================
+SS                  368.1 ps, skew 44.4 ps       369.9 ps, skew 35.7 ps
+FF                  265.0 ps, skew 51.2 ps       275.3 ps, skew 49.1 ps
+==================  ===========================  ===========================
+
+The balance predicted 370.5 ps and 35.0 ps at SS, and the routed tree read 369.9 ps and 35.7 ps, so on this tree the
+ECO stage's balance holds once routed within 1 ps. The fourth tree does not lower the insertion: the latest tap as it
+arrives without its chain is at 363.1 ps routed, against 348.0 ps for release 1.0's tree (run clock-04). That tree's
+feeds left the earliest trunk stages and ran as far as 250 um in parallel, each a chain of lightly loaded buffers,
+and most of its wire lay on M4 and M5, which the extraction reads at 68% to 75% of the estimate's capacitance; the
+fourth tree fans out along a trunk whose wires carry the splitters and branch stages, on M6 and M7, where the
+extraction reads about what the estimate does. It keeps a lower skew and a balance that holds from the tree stage
+through the ECO stage, and the insertion stays listed with release 1.0's figure as the best.
+
+The finishing stage's report on that database lists 19 pins over the slew limit of 320 ps, all of them test enables
+(SE) of the clones of the data gates of hb4 and hb6, up to 347.9 ps, on one scan-enable net of 44 loads driven by a
+BUFx16f that the repair had placed (``wire31175``). Release 1.0's worst slew was 291 ps, so the reroute of this
+database moved that net over the limit. The hold pass now repairs slew as well, with the scan enable free; run again
+on this database it found the net (``Found 1 slew violations``) and did not split its loads, inserted 3 hold buffers
+and left the 19 pins as they were. Sign-off would fail its slew check on them, so release 1.1 needs that net split
+before it starts.
+
+The one-off scripts gave on this database: every bank's read returns in 4 cycles with positive slack at every stage at
+SS (``scripts/bank_latency.tcl``), the floorplan note's script of commit 15ca750 writes its tables for the 145 taps,
+and the port registers of the core clock lie within 15.3 ps of the mean clock arrival at SS and 19.3 ps at FF (18.0 ps
+and 14.7 ps for release 1.0 by the same script, against the sign-off clock check's window of 50 ps).
+
+Not run on these databases: sign-off and the views. The port registers' spread and the per-bank latency were
+measured with one-off scripts only, and the clock power on the workload waits for the release run.
