@@ -94,15 +94,122 @@ if {[report_slack before] >= $hold_margin && [slew_violations] == 0 && [sta::max
   exit
 }
 
+# load split
+# A net driven by a buffer whose extracted slew breaks the limit gets a second buffer of the same cell,
+# driven from the same input, for the half of its loads on the far side along the longer side of their box, placed
+# at their centre. repair_design does not do this here: it reads no wire parasitics in this session, so on the
+# routing trial of the fourth tree it found the scan-enable net of 44 loads that reached 19 clock gate clones at up
+# to 348 ps against 320 ps, and left it as it was (run clock-05). A net with another driver is listed and left to
+# the finishing stage's check.
+proc slew_violating_nets {block} {
+  global backend
+  free_scan_enable
+  set file $backend/hold_slew.txt
+  utl::redirectFileBegin $file
+  report_check_types -max_slew -violators
+  utl::redirectFileEnd
+  set_case_analysis 0 [get_ports scan_en]
+  set nets {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      # the timer prints instance names without the escapes that the database keeps on brackets
+      set slash [string last / $pin_name]
+      if {$slash < 0} {
+        puts "load split: port $pin_name is left to the finishing stage's check"
+        continue
+      }
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $inst_name]
+      }
+      if {$inst eq "NULL"} {
+        puts "load split: no instance $inst_name in the database"
+        exit 1
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $channel
+  return [dict values $nets]
+}
+
+proc split_loads {block nets} {
+  set count 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "load split: net [$net getName] has no buffer driver and is left as it is"
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    set input [[[$driver getInst] findITerm A] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set cell [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$cell xMin] + [$cell xMax]) / 2}] [expr {([$cell yMin] + [$cell yMax]) / 2}]]
+      }
+    }
+    if {[llength $loads] < 2} {
+      puts "load split: net [$net getName] has fewer than two loads and is left as it is"
+      continue
+    }
+    set box [$net getTermBBox]
+    set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+    set drive_xy [[$driver getInst] getLocation]
+    set drive_at [lindex $drive_xy [expr {$axis - 1}]]
+    set loads [lsort -real -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set low [lrange $loads 0 [expr {$half - 1}]]
+    set high [lrange $loads $half end]
+    # the half farther from the present driver moves
+    set low_mean 0.0
+    foreach load $low { set low_mean [expr {$low_mean + [lindex $load $axis]}] }
+    set high_mean 0.0
+    foreach load $high { set high_mean [expr {$high_mean + [lindex $load $axis]}] }
+    set low_mean [expr {$low_mean / [llength $low]}]
+    set high_mean [expr {$high_mean / [llength $high]}]
+    if {abs($high_mean - $drive_at) >= abs($low_mean - $drive_at)} {
+      set far $high
+    } else {
+      set far $low
+    }
+    set name [$net getName]_split
+    set new_net [odb::dbNet_create $block $name]
+    set new_inst [odb::dbInst_create $block $master [[$driver getInst] getName]_split]
+    [$new_inst findITerm A] connect $input
+    [$new_inst findITerm Y] connect $new_net
+    set x 0.0
+    set y 0.0
+    foreach load $far {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $new_net
+      set x [expr {$x + [lindex $load 1]}]
+      set y [expr {$y + [lindex $load 2]}]
+    }
+    $new_inst setLocation [expr {int($x / [llength $far])}] [expr {int($y / [llength $far])}]
+    $new_inst setPlacementStatus PLACED
+    puts "load split: net [$net getName], [llength $loads] loads, [llength $far] moved to [$new_inst getName] ([$master getName])"
+    incr count
+  }
+  return $count
+}
+
 # repair
 # The reroute of the ECO stage moves the slew of long nets as well as hold, so slew is repaired here too, with the scan
-# enable free, then hold in the shift mode and in the functional mode, as sign-off checks both. On the routing trial of
-# the fourth tree the scan enable reached 19 clock gate clones at up to 348 ps against 320 ps on one net of 44 loads,
-# which this repair found and did not split (run clock-05).
+# enable free, first by the load split above and then by repair_design for what it can see, then hold in the shift
+# mode and in the functional mode, as sign-off checks both.
 set old_masters [eco_masters $block]
 set old_connections [eco_connections $block]
 remove_fillers
 global_route -start_incremental -allow_congestion
+puts "load split: [split_loads $block [slew_violating_nets $block]] nets"
 free_scan_enable
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 1 [get_ports scan_en]
