@@ -26,8 +26,10 @@ macro_groups = {"fakeram7_2048x39": "flow map", "fakeram7_256x256": "host table"
 bank_names = {"g_flow": "fm", "g_host": "hb", "g_range": "rb"}
 physical = re.compile(r"(TAPCELL|FILLER|DECAP)")
 
-# The trunk, the feeds and the tap nets are drawn by their names; the tree below the taps is drawn faint.
-net_groups = [("clknet_trunk_", "trunk"), ("clknet_feed_", "feeds"), ("clknet_tap_", "taps"), ("clknet_", "clock tree")]
+# The trunk and branches, the feeds (splitter, feed and delay nets) and the tap nets are drawn by their names; the tree
+# below the taps is drawn faint.
+net_groups = [("clknet_trunk_", "trunk"), ("clknet_branch_", "trunk"), ("clknet_split_", "feeds"),
+              ("clknet_feed_", "feeds"), ("clknet_delay_", "feeds"), ("clknet_tap_", "taps"), ("clknet_", "clock tree")]
 
 sizes = {}
 for lef in glob.glob(os.path.join(platform, "lef", "*.lef")):

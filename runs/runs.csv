@@ -35,3 +35,4 @@ hold-01,0f38222,eco,19.5,0.0,8.4,0,0,,,hold pass after the ECO reroute tried on 
 release-1.0,e85fff3,signoff,26.1,0.0,0.3,0,0,11023,68429,release 1.0: make signoff from a clean checkout and an empty build folder at e85fff3 (02:04 to 07:06; databases through routing identical to signoff-09; ECO DEF identical) then signoff run --release on the same build (05:20 to 07:16): SIGNOFF PASS 28 passed in make signoff and SIGNOFF PASS 29 passed (record 18 of 18) in the release run; make signoff open on clock-report 368.1/44.4 ps SS (265.0/51.2 FF); hold +0.3 ps FF
 eco-05,ec5370c,eco,16.7,0.0,9.1,0,0,,,incremental ECO reroute trial on release-1.0 final.odb (4 threads): only nets the balance and repair changed lose their wires: 1918 of 71918 signal nets (71 clock nets of 1593); markers 4063/274/161/8/3/3/0; no DRT-1231; stage 57 min; clock-report 366.7/43.2 ps SS (259.9/45.8 FF); hold pass 4 buffers to +9.1 ps FF func and +10.7 ps shift; kept clock paths within 0.05 ps of the extraction
 clock-05,2e1c22c+15ca750,eco,7.1,0.0,11.6,0,0,,,fourth clock tree: trunk stages drive only their wire; feeds through splitters on the trunk wire; taps of at most 12 leaves; SRAM pins on own taps; tree above the leaves on M6 and M7 by the clock layer range; SLVT/LVT chains; tree stage 346.4 to 379.1 ps SS; global route 389.4/40.6 ps SS against 441.2/55.8 for the release 1.0 tree; routing trial of trial 13 (8 threads): 0 markers; routed 381.8/65.6 ps SS; ECO trim of 121 taps; incremental route stopped on DRT-1231 then stalled at 150 markers in the same session; fresh-session full reroute to 0 markers; clock-report 369.9/35.7 ps SS (275.3/49.1 FF); hold pass +11.6 ps FF; 19 clone SE pins over the 320 ps slew limit (347.9 ps) on one 44-load scan-enable net, not split by the hold pass's slew repair; 1352 tree buffers against 920
+hold-02,cb0da72,eco,7.1,0.0,11.6,0,0,,,load split in the hold pass tried on clock-05's ECO database (12 threads): 19 clone SE pins over 320 ps (347.9 ps) on one 44-load scan-enable net; the net split into two 22-load halves by a second BUFx16f_R; 4 cells; 9 nets rerouted; markers 76/7/2/0; finishing extraction: no slew cap or fanout violator; setup +7.1 ps SS; hold +11.6 ps FF

@@ -275,6 +275,132 @@ puts $output [format "The tree of ``core_clk`` has %s sinks (flops and SRAM cloc
 table $output {tap "location (um)" "stage above" "feed buffers" "feed (um)" "delay stages at the tap" leaves sinks "insertion at SS, mean (range) in ps"} $rows
 puts $output ".. taps end\n"
 
+# timing repair buffers
+# The buffers that the resizer adds (source type TIMING), by the name prefix that each repair gives them: input and
+# output for the port buffers of the placement stage, place, wire and load_slew for wire length, slew and fan-out
+# repair, hold for hold repair. Each is placed in one of four regions: the spine between the inner bank columns, a
+# channel between two bank columns, a row gap above or below a bank inside a column's span, or the edge channel
+# beyond the outer columns. Its loads are followed through further repair buffers to the pins that they end at, and
+# the buffer counts under the kind of pin that most of them are.
+proc final_loads {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found "output port"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[$inst getSourceType] eq "TIMING" && [string match BUF* $name]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next eq "NULL"} {
+          lappend found "no load"
+        } else {
+          lappend nets $next
+        }
+      } elseif {[$master isBlock]} {
+        lappend found "SRAM input"
+      } elseif {[string match *DF* $name] && $pin eq "SI"} {
+        lappend found "flop scan input"
+      } elseif {[string match *DF* $name] && $pin eq "SE"} {
+        lappend found "flop scan enable"
+      } elseif {[string match *DF* $name]} {
+        lappend found "flop data input"
+      } elseif {$pin eq "SE"} {
+        lappend found "clock gate test enable"
+      } elseif {[string match ICG* $name]} {
+        lappend found "clock gate enable"
+      } else {
+        lappend found "logic input"
+      }
+    }
+  }
+  return $found
+}
+
+set inner_west [lindex $west_columns 0]
+set inner_east [lindex $east_columns 0]
+set column_spans {}
+foreach item $macros {
+  set box [[lindex $item 1] getBBox]
+  lappend column_spans [list [$box xMin] [$box xMax]]
+}
+set outer_west [tcl::mathfunc::min {*}[lmap span $column_spans {lindex $span 0}]]
+set outer_east [tcl::mathfunc::max {*}[lmap span $column_spans {lindex $span 1}]]
+set repair {}
+set repair_total 0
+foreach inst [$block getInsts] {
+  if {[$inst getSourceType] ne "TIMING" || ![string match BUF* [[$inst getMaster] getName]]} continue
+  # the tree builder's buffers of the mgmt_clk tree carry the same source type and are clock buffers
+  if {[string match clk* [$inst getName]]} continue
+  incr repair_total
+  regsub {\d+$} [$inst getName] {} prefix
+  regsub {^.*\.} $prefix {} prefix
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$x > $inner_west && $x < $inner_east} {
+    set region spine
+  } elseif {$x < $outer_west || $x > $outer_east} {
+    set region edge
+  } else {
+    set region gap
+    foreach span $column_spans {
+      if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+        set region row
+      }
+    }
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    dict lappend repair $prefix [list $region 0 {"no load"}]
+    continue
+  }
+  set wire [$net getTermBBox]
+  dict lappend repair $prefix [list $region [expr {[$wire dx] + [$wire dy]}] [final_loads $net]]
+}
+set rows {}
+foreach prefix [lsort [dict keys $repair]] {
+  set items [dict get $repair $prefix]
+  set regions {spine 0 gap 0 row 0 edge 0}
+  set length 0
+  set kinds {}
+  foreach item $items {
+    lassign $item region span loads
+    dict incr regions $region
+    set length [expr {$length + $span}]
+    # a buffer counts under the kind of pin that most of its loads end at
+    set own {}
+    foreach load $loads {
+      dict incr own $load
+    }
+    dict incr kinds [lindex [lsort -integer -decreasing -stride 2 -index 1 $own] 0]
+  }
+  set ends {}
+  foreach {kind count} [lsort -integer -decreasing -stride 2 -index 1 $kinds] {
+    if {[llength $ends] == 3} break
+    lappend ends [format "%s %.0f%%" $kind [expr {100.0 * $count / [llength $items]}]]
+  }
+  lappend rows [list "``$prefix``" [thousands [llength $items]] [thousands [dict get $regions spine]] [thousands [dict get $regions gap]] \
+    [thousands [dict get $regions row]] [thousands [dict get $regions edge]] [format %.1f [um [expr {$length / double([llength $items])}]]] \
+    [join $ends ", "]]
+}
+puts $output ".. repair begin\n"
+puts $output "The resizer's repairs left [thousands $repair_total] buffers.\n"
+table $output {"name prefix" buffers spine "channel between columns" "row gap in a column" "edge channel" \
+  "output net span, mean (um)" "share of buffers by the pins that most of their loads end at"} $rows
+puts $output ".. repair end\n"
+
 # power grid
 set grid {}
 foreach net [$block getNets] {
