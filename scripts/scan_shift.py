@@ -30,12 +30,39 @@ def read_chains(path):
     return chains
 
 
+# The kit's models have no delay, and neither has the clock tree in this simulation, so every clock pin sees the edge
+# at the same time, but in an order set by the number of buffers on its path. Without a delay at the flops' outputs, a
+# flop behind a longer delay chain took its neighbour's new bit instead of its old one: on release 1.1's build, chain 3
+# at position 95, whose clock passes 16 cells against 10 for the flop before it. A clock-to-output delay of 100 ps in
+# each flop model puts every flop's new value after all the edges, as the timing of the shift mode, checked by
+# sign-off with its hold checks, does on silicon.
+CLOCK_TO_OUTPUT_NS = 0.1
+
+
+def delayed_flops(text):
+    """Give the output buffer of each flip-flop model (DFF*, SDF*) a clock-to-output delay; latches and clock gates
+    keep theirs at zero."""
+    count = 0
+
+    def delay(module):
+        nonlocal count
+        body, changes = re.subn(r"\bbuf \((QN?), (int_fwire_IQN?)\);",
+                                rf"buf #({CLOCK_TO_OUTPUT_NS}) (\1, \2);", module.group(0))
+        count += changes
+        return body
+
+    text = re.sub(r"\bmodule\s+(?:S?DFF|SDF)\w*.*?\bendmodule\b", delay, text, flags=re.S)
+    return text, count
+
+
 def cell_models(out_dir):
     # the kit ships behavioural models of its RVT cells only; the LVT and SLVT cells have the same function
     files = []
     seen = set()
+    delayed = 0
     for source in sorted(CELL_DIR.glob("asap7sc7p5t_*_RVT_TT_*.v")):
-        text = source.read_text()
+        text, count = delayed_flops(source.read_text())
+        delayed += count
         for flavour in ("R", "L", "SL"):
             copy = text if flavour == "R" else re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
             # each primitive is defined once over all the files
@@ -49,6 +76,8 @@ def cell_models(out_dir):
             target = out_dir / f"{source.stem}_{flavour}.v"
             target.write_text(copy)
             files.append(str(target))
+    if delayed == 0:
+        sys.exit(f"scan_shift: no flip-flop output found to delay in the models of {CELL_DIR}")
     return files
 
 
