@@ -280,5 +280,5 @@ The clock section was rewritten for a fourth tree: trunk stages that drive only 
    * - C27
      - Found in run clock-05, not in the review: on the routing trial of the fourth tree the ECO stage's incremental route stopped on lost pin access (DRT-1231) at the scan input of a bank register whose net had kept its wires, as in runs eco-03, eco-04 and signoff-05, and the route it started again in the same session stalled at 150 markers, as the full reroute after failed incremental routes did in run signoff-05.
      - medium
-     - When the incremental route fails, the stage runs again in a fresh session with every signal net rerouted (``flow/backend.mk``). The cause of the lost access is not proved (run eco-05).
-     - the fallback's run on the same database in run clock-05, to no marker in 15 passes
+     - When the incremental route fails, its route is resumed in a fresh session on the nets of its markers and of the pins without access (``flow/eco_resume.tcl``), and only when that fails too does the stage run again with every signal net rerouted (``flow/backend.mk``). The cause of the lost access is not proved (run eco-05).
+     - the resume on the failed database of run clock-05: 154 nets, 9 of them clock nets, to no marker in six passes, clock within 0.1 ps of the balance's reading (run eco-06); the full reroute on the same database in run clock-05, to no marker in 15 passes

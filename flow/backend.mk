@@ -16,7 +16,7 @@ BACKEND_INPUTS_scan = $(BUILD)/place.hash flow/scan.tcl
 BACKEND_INPUTS_cts = $(BUILD_BACKEND)/scan.hash flow/cts.tcl constraints/func.sdc
 BACKEND_INPUTS_route = $(BUILD_BACKEND)/cts.hash flow/route.tcl constraints/func.sdc
 BACKEND_INPUTS_eco = $(BUILD_BACKEND)/route.hash flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/eco_route.tcl \
-	flow/unrouted_nets.tcl flow/hold.tcl constraints/func.sdc
+	flow/eco_resume.tcl flow/unrouted_nets.tcl flow/hold.tcl constraints/func.sdc
 BACKEND_INPUTS_final = $(BUILD_BACKEND)/eco.hash flow/finish.tcl flow/stream.py constraints/func.sdc
 
 $(BUILD_BACKEND)/%.hash: FORCE
@@ -44,13 +44,16 @@ $(BUILD_BACKEND)/final.odb: $(BUILD_BACKEND)/route.hash $(BUILD_BACKEND)/cts.odb
 	$(OPENROAD) -log $(BUILD_BACKEND)/route.log flow/route.tcl
 
 # The ECO keeps the routed database as it is when nothing needs repair. Its hold pass works on the extraction of the
-# rerouted wires, made in a session of its own as before the repair. When the incremental route fails, the stage runs
-# again in a fresh session with every signal net rerouted, because a route started after a failed one in the same
-# session stalled (runs signoff-05 and clock-05).
+# rerouted wires, made in a session of its own as before the repair. When the incremental route fails, its route is
+# resumed in a fresh session on the nets of its markers (flow/eco_resume.tcl), because a route started after a failed
+# one in the same session stalled (runs signoff-05 and clock-05) and a fresh one converged (run eco-06); only when that
+# fails too does the stage run again with every signal net rerouted.
 $(BUILD_BACKEND)/eco.odb: $(BUILD_BACKEND)/eco.hash $(BUILD_BACKEND)/final.odb
 	EXTRACT_DB=$(BUILD_BACKEND)/final.odb EXTRACT_SPEF=$(BUILD_BACKEND)/final.spef \
 		$(OPENROAD) -log $(BUILD_BACKEND)/extract.log flow/extract.tcl
+	rm -f $(BUILD_BACKEND)/eco_failed.odb
 	$(OPENROAD) -log $(BUILD_BACKEND)/eco.log flow/eco.tcl \
+		|| $(OPENROAD) -log $(BUILD_BACKEND)/eco_resume.log flow/eco_resume.tcl \
 		|| ECO_ROUTE=full $(OPENROAD) -log $(BUILD_BACKEND)/eco_full.log flow/eco.tcl
 	EXTRACT_DB=$(BUILD_BACKEND)/eco_routed.odb EXTRACT_SPEF=$(BUILD_BACKEND)/eco_routed.spef \
 		$(OPENROAD) -log $(BUILD_BACKEND)/extract_routed.log flow/extract.tcl

@@ -202,8 +202,9 @@ set changed [eco_legalize $block $old_masters]
 # Only the nets that the balance and the repair changed lose their wires, with those of the routing stage's own
 # markers. Every other net keeps its wires, clock nets included, so that the balance measured on their extraction holds
 # after the route and a later change can keep to the metal. On release 1.0's routed database this routed 1,918 nets to
-# no marker in seven passes (run eco-05). ECO_ROUTE=full takes the wires off every signal net instead. It is the
-# fallback for a database on which the incremental route stops the stage, and it gives up the kept clock wires.
+# no marker in seven passes (run eco-05). ECO_ROUTE=full takes the wires off every signal net instead. When the
+# incremental route stops the stage, its route is first resumed in a fresh session on the nets of its markers
+# (flow/eco_resume.tcl); the full route is the last fallback, and it gives up the kept clock wires.
 set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
 if {$route_mode ni {full incremental}} {
   puts "ECO_ROUTE must be full or incremental, not $route_mode"
