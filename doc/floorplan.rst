@@ -1,14 +1,14 @@
 Greybull-SAV floorplan note
 ===========================
 
-The block is a flat rectangle of 391.176 x 312.930 um. Twenty SRAM banks stand in four columns on each side of a vertical spine, which holds the lanes, the return muxes, the group table and the port registers. Every bank faces its pins to the spine, and the gaps between its rows carry the descriptor wires from the west edge and the verdict wires to the east edge. The clock enters at the northwest corner and reaches the middle of the spine on a trunk, from which every tap has a feed of its own.
+The block is a flat rectangle of 391.176 x 312.930 um. Twenty SRAM banks stand in four columns on each side of a vertical spine, which holds the lanes, the return muxes, the group table and the port registers. Every bank faces its pins to the spine, and the gaps between its rows carry the descriptor wires from the west edge and the verdict wires to the east edge. The clock enters at the northwest corner and runs on a trunk down the spine, with branches along the row gaps, from which every tap has a feed of its own.
 
 The tables below are written by ``make floorplan-note`` from the routed database and its extraction at SS (``scripts/floorplan_note.tcl``), and are not edited by hand. The run and commit that they come from are given in the README's run table.
 
 .. image:: images/sav_floorplan.png
    :width: 600
 
-The picture shows the flow-map strips (blue), the host banks (green), the range banks (orange) and the placed cells (grey). The clock trunk is drawn in red, the feeds from the trunk to the taps in magenta and the tap nets in dark blue. The trees below the taps are drawn faint.
+The picture shows the flow-map strips (blue), the host banks (green), the range banks (orange) and the placed cells (grey). The clock trunk and its branches are drawn in red, the feeds from them to the taps (splitter, feed and delay-stage nets) in magenta and the tap nets in dark blue. The trees below the taps are drawn faint.
 
 Banks
 -----
@@ -31,17 +31,28 @@ A read is issued by the requester's request register at edge 0 and returns to it
 Clock
 -----
 
-The trunk is built of SLVT BUFx16f stages. It runs east in the channel above the top row from the pin to the spine, then down the spine. Its nets and the feeds carry no wider rule in the routed database, because the routing stage takes the trunk rule off them before its global route (specification, section Clock tree), and most of their wire lies on M4 and M5. The arrival is the late arrival of the rising edge at SS.
+The trunk is built of SLVT BUFx16f stages, each driving only its own wire and the inputs at its end. It runs east in the channel above the top row from the pin to the spine, then down the spine, and a branch runs east and west along each row gap. Every net of the tree above the leaves lies on M6 and M7 by the global router's clock layer range (specification, section Clock tree); the routing stage lists their wire per layer in ``trunk_layers.txt``. The arrival is the late arrival of the rising edge at SS.
 
 .. include:: floorplan_measured.inc
    :start-after: .. trunk begin
    :end-before: .. trunk end
 
-Each tap is an SLVT BUFx16f with, below it, level-1 BUFx16f buffers of about eight leaves each (none on a tap of 12 leaves or fewer), then the BUFx12f leaf drivers and the clock gate clones. Its feed starts at a trunk stage and runs through feed buffers at most 100 um apart; taps and level-1 buffers that arrive early have SLVT BUFx6f delay stages in front of them, set by the tree stage and set again on the extraction of the routed wires by the ECO stage. The feed length is measured from the trunk stage through the feed buffers and delay stages to the tap. The sinks of a tap are the flops and SRAM clock pins below it, through its buffers and clock gates.
+Each tap is an SLVT BUFx16f that drives at most 12 leaves directly: SLVT BUFx12f leaf drivers of about 20 registers each and the clock gate clones, so every register sits two buffers below its tap; each SRAM clock pin has a tap of its own. A tap's feed leaves the wire of the trunk or branch stage named in the table through a splitter placed on that wire, then, for a tap more than 60 um away, through feed buffers at most 100 um apart. Taps that arrive early have a chain of SLVT and LVT BUFx6f delay stages in front of them, set by the tree stage and trimmed on the extraction of the routed wires by the ECO stage. The feed buffers count the splitter and the feed buffers, and the feed length is measured from the stage through them and the delay stages to the tap. The sinks of a tap are the flops and SRAM clock pins below it, through its buffers and clock gates.
 
 .. include:: floorplan_measured.inc
    :start-after: .. taps begin
    :end-before: .. taps end
+
+Timing repair buffers
+---------------------
+
+The resizer's buffers are counted by the name prefix that each repair gives them, and placed in four regions: the spine between the inner bank columns, a channel between two bank columns, a row gap above or below a bank inside a column's span, and the edge channel beyond the outer columns. The span is that of the buffer's output net. Each buffer counts under the kind of pin that most of its loads end at, followed through further repair buffers.
+
+.. include:: floorplan_measured.inc
+   :start-after: .. repair begin
+   :end-before: .. repair end
+
+Three kinds make up nearly all of them. The ``place`` buffers come from the placement stage's repair, before the clock tree: they drive nets of about 70 um on average, most of them placed in the spine and the channels between the columns, and about half of them end at SRAM input pins, the address, data and enable wires from the spine out to the banks, and most of the rest at logic inputs. The ``hold`` buffers come from hold repair in the tree, routing and ECO stages and its hold pass; they sit in short chains next to their endpoints, about half of them in the spine and a quarter in the row gaps beside the banks' registers, and most of them end at a flop's scan input, on the shift path from one flop of a chain to the next, which has no logic to delay it. The ``load_slew`` buffers are nearly all the fan-out tree of the scan enable to the flops, and the ``wire`` buffers split long wires to scan enables, logic and clock-gate enables. The ``input`` and ``output`` buffers are the port buffers.
 
 Power grid
 ----------

@@ -471,7 +471,7 @@ The budget follows the path to the latest registers, those of rb7 below the last
      - 32.0 ps
      - 372.7 ps
 
-The budget does not close. The path has nine buffers, and the tree cannot reach 530 um and fan out to 13,300 sinks with fewer: six stages cover the distance at no more than 100 um each, and the splitter, tap and leaf give a fan-out of 6, 12 and 10 to 20. With the late derate an SLVT BUFx16f costs 19.5 ps at SS with no load and a 20 ps input transition, the six wires add about 12 ps each, and the tap and leaf stages, which must drive their fan-out, about 16 ps more between them, so this path cannot come under about 280 ps with any sizing of these stages. As built, the inputs along the trunk wires (the next stage, the branch stages and the splitters) raise the trunk stages to 41 to 52 ps, and the path reads 372.7 ps, 22.7 ps over the limit before the 25 ps that rounding and routing would need. The tree is kept because its taps are within one stage of their nodes and its balance is made on the layers that the routing stage keeps. On the global route of the routing stage it reads 389.4 ps of insertion and 40.6 ps of skew at SS (287.0 ps and 52.5 ps at FF), against 441.2 ps and 55.8 ps for the tree of release 1.0. On a routing trial it read 381.8 ps and 65.6 ps on the extraction before the ECO stage and 369.9 ps and 35.7 ps after it (run clock-05), against 368.1 ps and 44.4 ps for release 1.0: its taps as they arrive without their chains reach 363.1 ps routed, where release 1.0's reached 348.0 ps with long parallel feeds on M4 and M5, which the extraction reads at about 70% of the estimated capacitance.
+The budget does not close. The path has nine buffers, and the tree cannot reach 530 um and fan out to 13,300 sinks with fewer: six stages cover the distance at no more than 100 um each, and the splitter, tap and leaf give a fan-out of 6, 12 and 10 to 20. With the late derate an SLVT BUFx16f costs 19.5 ps at SS with no load and a 20 ps input transition, the six wires add about 12 ps each, and the tap and leaf stages, which must drive their fan-out, about 16 ps more between them, so this path cannot come under about 280 ps with any sizing of these stages. As built, the inputs along the trunk wires (the next stage, the branch stages and the splitters) raise the trunk stages to 41 to 52 ps, and the path reads 372.7 ps, 22.7 ps over the limit before the 25 ps that rounding and routing would need. The tree is kept because its taps are within one stage of their nodes and its balance is made on the layers that the routing stage keeps. On the global route of the routing stage it reads 389.4 ps of insertion and 40.6 ps of skew at SS (287.0 ps and 52.5 ps at FF), against 441.2 ps and 55.8 ps for the tree of release 1.0. On a routing trial it read 381.8 ps and 65.6 ps on the extraction before the ECO stage and 369.9 ps and 35.7 ps after it (run clock-05), against 368.1 ps and 44.4 ps for release 1.0: its taps as they arrive without their chains reach 363.1 ps routed, where release 1.0's reached 348.0 ps with long parallel feeds on M4 and M5, which the extraction reads at about 70% of the estimated capacitance. In the closing run signoff-10 it read 369.3 ps and 34.0 ps at SS (274.4 ps and 48.5 ps at FF), with the ECO stage's balance target, the latest tap without its chain, at 364.1 ps.
 
 Power grid
 ~~~~~~~~~~
@@ -513,6 +513,6 @@ The reference model (``model/``) implements the function of this document at tra
    * - ``vectors``
      - the model's vectors and counters
 
-The project's own checks add a four-state reset simulation in Icarus (``make xcheck``), in which no control output is unknown once each reset has acted, and a shift through every scan chain of the stitched netlist (``make scan-shift``); CI shows each failing on a bad input.
+The project's own checks add a four-state reset simulation in Icarus (``make xcheck``), in which no control output is unknown once each reset has acted, and a shift through every scan chain of the stitched netlist (``make scan-shift``); CI shows each failing on a bad input. The shift simulation has no delay in the clock tree, so it gives each flip-flop model a clock-to-output delay of 100 ps; without it, a flop behind a longer delay chain takes its neighbour's new bit in the simulation, which the hold checks of the shift mode rule out on silicon (run scan-shift-02).
 
 Four mutants of the first draw cannot change anything that this document defines at the ports, so no test can catch them: the test enable of one return-register clock gate inverted (the register then loads every cycle, but the lane reads it only after a grant), a lost reset of one entry of a lane's issue record (every reader checks the valid bits first, and the entry is refilled one cycle after reset), an extra load of a context's bucket (it reloads the hash of the same key), and round-robin arbitration in one host bank turned into fixed priority (the owner's cycle still bounds every request to one refusal, so only latency changes). The immediate assertions in the RTL check their rule only after reset; in a simulation that starts from random register values they can fire in the first cycles, before the synchronized reset reaches them.
