@@ -49,9 +49,12 @@ The hold pass on the extraction of the result split one scan-enable net (11 slew
 hold-02), added four cells, rerouted 9 nets and raised the worst hold at FF from +4.8 ps to +12.7 ps in the functional
 mode, with setup at +10.0 ps at SS.
 
-The hold pass's reroute and the finishing stage did not complete in this trial: the machine's out-of-memory killer
-ended the pass (20.6 GB) during its detailed route, while the sign-off of run signoff-10 ran on the other cores. The
-figures of the pass above are those it printed before the reroute.
+The first start of the hold pass, with three threads, was ended by the machine's out-of-memory killer (20.6 GB)
+during its detailed route, while the sign-off of run signoff-10 ran on the other cores. The pass and the finishing stage
+were then run again alone with twelve threads, from 21:06 to 21:30: the same repair, 9 nets routed to no marker in
+three passes (87, 1, 0), no antenna violation; on the finishing stage's extraction setup +10.0 ps at SS and hold
++12.8 ps at SS and FF, with no slew, capacitance or fan-out violator; clock-report on the result 370.6 ps and 34.1 ps
+at SS (276.0 ps and 49.9 ps at FF), as before the pass.
 
 The change
 ----------

@@ -37,5 +37,5 @@ eco-05,ec5370c,eco,16.7,0.0,9.1,0,0,,,incremental ECO reroute trial on release-1
 clock-05,2e1c22c+15ca750,eco,7.1,0.0,11.6,0,0,,,fourth clock tree: trunk stages drive only their wire; feeds through splitters on the trunk wire; taps of at most 12 leaves; SRAM pins on own taps; tree above the leaves on M6 and M7 by the clock layer range; SLVT/LVT chains; tree stage 346.4 to 379.1 ps SS; global route 389.4/40.6 ps SS against 441.2/55.8 for the release 1.0 tree; routing trial of trial 13 (8 threads): 0 markers; routed 381.8/65.6 ps SS; ECO trim of 121 taps; incremental route stopped on DRT-1231 then stalled at 150 markers in the same session; fresh-session full reroute to 0 markers; clock-report 369.9/35.7 ps SS (275.3/49.1 FF); hold pass +11.6 ps FF; 19 clone SE pins over the 320 ps slew limit (347.9 ps) on one 44-load scan-enable net, not split by the hold pass's slew repair; 1352 tree buffers against 920
 hold-02,cb0da72,eco,7.1,0.0,11.6,0,0,,,load split in the hold pass tried on clock-05's ECO database (12 threads): 19 clone SE pins over 320 ps (347.9 ps) on one 44-load scan-enable net; the net split into two 22-load halves by a second BUFx16f_R; 4 cells; 9 nets rerouted; markers 76/7/2/0; finishing extraction: no slew cap or fanout violator; setup +7.1 ps SS; hold +11.6 ps FF
 scan-shift-02,1696b41,scan,,,,,,,,scan-shift check with a 100 ps clock-to-output delay in the flop models: on signoff-10's build chain 3 had failed from position 95 (clock through 16 cells against 10 for the flop before it) in the zero-delay simulation; with the delay 17 chains of 13306 flops pass; swapped flops still fail
-eco-06,c191ee1,eco,10.0,0.0,12.7,0,0,,,resume of clock-05's stalled incremental ECO route in a fresh session (3 threads): 150 markers and 1 pin without access; 154 nets rerouted (9 clock nets); markers 1020/83/52/11/11/0; no antenna violation; clock-report 370.6/34.1 ps SS (276.0/49.9 FF) against the balance's 370.5/35.0; hold pass repair to +12.7 ps FF (reroute stopped by the out-of-memory killer beside signoff-10)
+eco-06,c191ee1,eco,10.0,0.0,12.8,0,0,,,resume of clock-05's stalled incremental ECO route in a fresh session (3 threads): 150 markers and 1 pin without access; 154 nets rerouted (9 clock nets); markers 1020/83/52/11/11/0; no antenna violation; clock-report 370.6/34.1 ps SS (276.0/49.9 FF) against the balance's 370.5/35.0; hold pass (rerun alone at 12 threads after an out-of-memory stop beside signoff-10): load split of one net; finishing extraction setup +10.0 ps SS, hold +12.8 ps FF, no slew or cap violator
 signoff-10,cb0da72,signoff,29.2,0.0,11.6,0,0,11202.8,70205,closing run from a fresh clone and an empty build folder at cb0da72 (17:40 to 20:57; backend 1 h 56 min): fourth tree; ECO balance 110 taps trimmed; incremental ECO reroute of 1613 nets (246 clock nets) to 0 markers in 7 passes without DRT-1231; hold pass +11.6 ps FF; SIGNOFF PASS 28 passed in make signoff and SIGNOFF PASS 29 passed (record 18 of 18) in the release run; make signoff fail on scan-shift (zero-delay simulation race of the check; fixed in 1696b41 and passing on this build); clock-report open 369.3/34.0 ps SS (274.4/48.5 FF); not a release
