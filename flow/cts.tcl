@@ -552,26 +552,6 @@ foreach item [lsort -real -decreasing -index 1 $order] {
 }
 puts "splitters: $splits"
 
-# Trunk and branch stages whose output drives nothing are taken out, from the end of each chain.
-set removed_stages 0
-foreach chain [concat [list $trunk_chain] $branch_chains] {
-  foreach name [lreverse $chain] {
-    set inst [$block findInst $name]
-    set output [[$inst findITerm Y] getNet]
-    set loads 0
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads} break
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr removed_stages
-  }
-}
-puts "trunk and branch stages taken out: $removed_stages"
-
 # mgmt_clk tree
 clock_tree_synthesis \
   -clk_nets mgmt_clk \
@@ -765,6 +745,208 @@ proc delay_chain {delay} {
   }
   return $best
 }
+
+# feed plan on measured arrivals
+# The stage model reads a loaded trunk or branch stage at 31 to 34 ps, where the global route of the tree reads 42 to
+# 52 ps, and it knows nothing of the 42 to 86 ps from a tap's input to its latest sink (run clock-06). The first plan
+# therefore left the taps at the far end of the lower row gap as the latest, behind three loaded branch stages. The
+# feeds are planned again on a global route of the first plan's tree: each node at its measured arrival, and each
+# tap with its own measured delay from its input to its latest sink. The plan is the least bound such that every tap
+# has a node whose estimated feed arrival plus the tap's own delay stays within it, under each node's limits of six
+# feeds and 200 um of direct wire. Taps with the fewest nodes within the bound choose first, each the nearest node
+# that keeps it within the bound, and the bound is found by bisection to 0.5 ps. The first plan's splitters and feed
+# buffers are disconnected and renamed, and taken out after the last route, since their nets stay in the router's
+# list.
+
+# measured arrival at each node
+proc measured_nodes {} {
+  global nodes block
+  set result [list [lindex $nodes 0]]
+  foreach node [lrange $nodes 1 end] {
+    lassign $node input x y estimate name
+    if {[regexp {^(.*)_part([12])$} $name -> stage_name part]} {
+      if {[$block findInst clkbuf_split_$name] ne "NULL"} {
+        set arrival [slow_arrival clkbuf_split_$name/A]
+      } else {
+        set start [slow_arrival "[[[$input getFirstOutput] getInst] getName]/Y"]
+        set end [slow_arrival clkbuf_$stage_name/A]
+        set arrival [expr {$start + ($end - $start) * $part / 3.0}]
+      }
+    } else {
+      set arrival [slow_arrival clkbuf_$name/A]
+    }
+    if {$arrival <= 0} {
+      error "no arrival at node $name"
+    }
+    puts [format "node %-26s model %6.1f ps, measured %6.1f ps" $name $estimate $arrival]
+    lset node 3 $arrival
+    lappend result $node
+  }
+  return $result
+}
+
+# For each tap, its candidate nodes by wire length: name, length, direct and buffered feed estimate, node.
+proc feed_options {} {
+  global taps direct_reach stage_limit
+  set options {}
+  foreach entry $taps {
+    lassign $entry tap tap_x tap_y
+    set list {}
+    foreach node [feed_candidates $tap_x $tap_y] {
+      lassign $node node_net node_x node_y node_arrival name
+      set length [expr {abs($tap_x - $node_x) + abs($tap_y - $node_y)}]
+      set segments [expr {max(1, int(ceil($length / double($stage_limit))))}]
+      set buffered [expr {$node_arrival + $segments * [stage_delay [expr {$length / $segments}]]}]
+      set direct [expr {$length <= $direct_reach ? $node_arrival + [stage_delay $length] - 22.0 : 1e9}]
+      lappend list [list $name $length $direct $buffered $node]
+    }
+    dict set options $tap [lsort -real -index 1 $list]
+  }
+  return $options
+}
+
+# A plan within the bound, as a list of {tap node estimate direct}, or an empty list.
+proc plan_within {bound options own_delays} {
+  global split_fanout split_wire
+  set counts {}
+  foreach {tap list} $options {
+    set own [dict get $own_delays $tap]
+    set count 0
+    foreach option $list {
+      if {min([lindex $option 2], [lindex $option 3]) + $own <= $bound} {
+        incr count
+      }
+    }
+    if {$count == 0} {
+      return {}
+    }
+    lappend counts [list $tap $count]
+  }
+  set feeds {}
+  set wire {}
+  set plan {}
+  foreach item [lsort -integer -index 1 $counts] {
+    set tap [lindex $item 0]
+    set own [dict get $own_delays $tap]
+    set placed 0
+    foreach option [dict get $options $tap] {
+      lassign $option name length direct buffered node
+      if {([dict exists $feeds $name] ? [dict get $feeds $name] : 0) >= $split_fanout} continue
+      set used [expr {[dict exists $wire $name] ? [dict get $wire $name] : 0}]
+      if {$direct + $own <= $bound && $used + $length <= $split_wire} {
+        lappend plan [list $tap $node $direct 1]
+        dict incr wire $name [expr {int($length)}]
+      } elseif {$buffered + $own <= $bound} {
+        lappend plan [list $tap $node $buffered 0]
+      } else {
+        continue
+      }
+      dict incr feeds $name
+      set placed 1
+      break
+    }
+    if {!$placed} {
+      return {}
+    }
+  }
+  return $plan
+}
+
+proc plan_feeds {own_delays} {
+  set options [feed_options]
+  set low 0.0
+  foreach {tap list} $options {
+    set best 1e9
+    foreach option $list {
+      set best [expr {min($best, [lindex $option 2], [lindex $option 3])}]
+    }
+    set low [expr {max($low, $best + [dict get $own_delays $tap])}]
+  }
+  set high [expr {$low + 200.0}]
+  set plan [plan_within $high $options $own_delays]
+  if {$plan eq ""} {
+    error "no feed plan within [format %.1f $high] ps"
+  }
+  while {$high - $low > 0.5} {
+    set middle [expr {($low + $high) / 2}]
+    set trial [plan_within $middle $options $own_delays]
+    if {$trial eq ""} {
+      set low $middle
+    } else {
+      set high $middle
+      set plan $trial
+    }
+  }
+  puts [format "feed plan on measured arrivals: latest tap estimated at %.1f ps" $high]
+  return $plan
+}
+
+route_clock
+set arrivals [group_arrivals]
+report_taps "first feed plan" $arrivals
+set own_delays {}
+foreach entry $taps {
+  set tap [lindex $entry 0]
+  dict set own_delays $tap [expr {[lindex [dict get $arrivals clkbuf_tap_$tap] 0] - [slow_arrival clkbuf_tap_$tap/A]}]
+}
+set nodes [measured_nodes]
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_(split|feed)_} [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+  }
+  [$inst findITerm A] disconnect
+  $inst rename first_plan_[$inst getName]
+  $output rename first_plan_[$output getName]
+  lappend removed [list $inst $output]
+}
+set splits 0
+foreach entry [plan_feeds $own_delays] {
+  lassign $entry tap node estimate direct
+  lassign [lindex $taps $tap] tap tap_x tap_y sink_count leaf_count srams
+  lassign $node input source_x source_y arrival name
+  set length [expr {abs($tap_x - $source_x) + abs($tap_y - $source_y)}]
+  set repeaters 0
+  set split_name clkbuf_split_$name
+  if {[$block findInst $split_name] eq "NULL"} {
+    clock_buffer $trunk_master $split_name {*}[legal_point $source_x [expr {$source_y + 2 * $dbu}]] $input
+    incr splits
+  }
+  set net [[[$block findInst $split_name] findITerm Y] getNet]
+  if {!$direct} {
+    set net [clock_buffer $trunk_master clkbuf_feed_${tap}_0 $source_x $source_y $net]
+    lassign [feed $tap $source_x $source_y $tap_x $tap_y $net] net repeaters
+    incr repeaters
+  }
+  [[$block findInst clkbuf_tap_$tap] findITerm A] connect $net
+  puts [format "tap %3d: fed at %s over %.0f um with %d buffers, estimate %.0f ps, own delay %.0f ps" $tap $name \
+    [expr {$length / double($dbu)}] $repeaters $estimate [dict get $own_delays $tap]]
+}
+puts "splitters: $splits"
+
+# Trunk and branch stages whose output drives nothing are taken out, from the end of each chain, after the last
+# route.
+set removed_stages 0
+foreach chain [concat [list $trunk_chain] $branch_chains] {
+  foreach name [lreverse $chain] {
+    set inst [$block findInst $name]
+    set output [[$inst findITerm Y] getNet]
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} break
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    lappend removed [list $inst $output]
+    incr removed_stages
+  }
+}
+puts "trunk and branch stages taken out: $removed_stages"
+detailed_placement
 
 # tap balance
 # Every tap is brought up to the latest tap's arrival by a delay chain in front of its buffer. One trim pass follows on
