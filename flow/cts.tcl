@@ -619,13 +619,14 @@ proc core_clock_nets {} {
 }
 
 # The router keeps its list of nets to route between calls, so each net joins it once, and a delay stage taken out is
-# only disconnected until the last route.
-set routed_names {}
+# only disconnected until the last route. Nets are known by their id, because the second feed plan gives its nets the
+# names that the first plan's nets had.
+set routed_ids {}
 proc route_clock {} {
-  global routed_names
+  global routed_ids
   foreach net [core_clock_nets] {
-    if {![dict exists $routed_names [$net getName]]} {
-      dict set routed_names [$net getName] 1
+    if {![dict exists $routed_ids [$net getId]]} {
+      dict set routed_ids [$net getId] 1
       grt::add_net_to_route $net
     }
   }
