@@ -282,3 +282,58 @@ The clock section was rewritten for a fourth tree: trunk stages that drive only 
      - medium
      - When the incremental route fails, its route is resumed in a fresh session on the nets of its markers and of the pins without access (``flow/eco_resume.tcl``), and only when that fails too does the stage run again with every signal net rerouted (``flow/backend.mk``). The cause of the lost access is not proved (run eco-05).
      - the resume on the failed database of run clock-05: 154 nets, 9 of them clock nets, to no marker in six passes, clock within 0.1 ps of the balance's reading (run eco-06); the full reroute on the same database in run clock-05, to no marker in 15 passes
+
+Review of the feed plan on measured arrivals
+--------------------------------------------
+
+The feeds of the fourth tree are planned a second time on the tree's own global route (specification, section Clock tree). The change was reviewed from the requirements and the changed clock section only, without the flow scripts or run records. Figures are the review's estimates from the kit's Liberty and RC tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C28
+     - At the least bound the far taps take long feeds of lightly loaded buffers from the earliest nodes, which run side by side along the top channel and the upper row gap before they turn south, as the feeds of release 1.0 did, and the plan no longer says whether the spine rule and the 60 um limit on one direct feed still bind.
+     - high
+     - The second plan takes its candidates from the same rule as the first, so a tap in the spine keeps a feed of at most one stage each way, and a direct feed stays within 60 um. Outside the spine feeds may run side by side; their layers and global-route overflow are judged on the routing trial.
+     - global route of every net with no overflow, setup -3.8 ps and hold -8.6 ps at SS before repair (run clock-06); the layers of the feeds on a routed database wait for the routing trial
+   * - C29
+     - With the far taps fed from the upper row gap, the latest registers would arrive at about 343.5 ps, 6.5 ps under the limit where the plan keeps 25 ps for rounding and routing, and the insertion budget still traces the nine-buffer path.
+     - high
+     - Not fixed: the tree stage reads 354.7 ps before balancing and 361.1 ps after the trim, 11.1 ps over the limit without the margin. The insertion delay stays listed in signoff/pending with the best measured figure.
+     - global route of run clock-06: 363.6 ps and 35.1 ps at SS, the latest tap without its chain at 361.7 ps; the routed figure waits for the routing trial, and the insertion delay stays in signoff/pending
+   * - C30
+     - The plan is solved on node arrivals of the first tree and on an uncalibrated feed estimate, then changes the tree it measured.
+     - high
+     - A third plan on the second plan's arrivals was tried and moved the latest tap by 0.3 ps; the estimate reads about 38 ps under the route evenly over direct and buffered feeds, so the order of the taps holds (run clock-06, trials 8 and 9).
+     - tree stage of run clock-06
+   * - C31
+     - A long-fed tap parts from its neighbours near the root, so paths between it and branch-fed taps have about twice the clock that is not common to both, and the 5% derates and the different FF scaling of wire and buffers act on it, which costs hold at FF.
+     - high
+     - Hold is repaired at FF in both modes with its margin in the tree, routing and ECO stages. The cost is counted in hold buffers.
+     - tree stage of run clock-06: 4,822 hold buffers against 4,588 for the fourth tree; hold at FF on the extraction waits for the routing trial
+   * - C32
+     - Repeaters of the long feeds crowd the pin channels and row gaps, and long feeds on M6, which the extraction reads about 12% slower than the estimate, move the latest taps after routing, so that the ECO stage retrims most taps.
+     - medium
+     - The ECO stage's balance on the extraction sets the target from the routed taps.
+     - the ECO stage's count of trimmed taps and its target against the global route's latest tap without its chain (361.7 ps), in the routing trial
+   * - C33
+     - The limit of 200 um of direct wire a node, not restated for one feed, would let one direct feed reach 117 ps of transition at the tap.
+     - medium
+     - The 60 um limit on one direct feed binds the second plan as the first; a splitter carries at most 200 um of direct wire in all.
+     - the clock-pin slew and electrical items of sign-off in the next whole run
+   * - C34
+     - The greedy assignment is not monotone in the bound, so bisection can stop at a bound that depends on the interval, and a small change of placement can move a far tap between a long feed and a branch node.
+     - medium
+     - Not fixed: the plan is repeatable for one placement, because the tap and node orders come from the database and sorting is stable, but it is not proved least. A max-flow test of each bound would make it exact.
+     - the tree stage run twice from the same placement, on three threads, gave the same plan and arrivals (trials 8 and 12 of run clock-06)
+   * - C35
+     - Long feeds and idle branch stages add clock power.
+     - low
+     - Stages that feed no tap are taken out after the second plan. The tree's power on the workload is counted in the run record.
+     - delay stages at the tree stage: 465 against 713 (run clock-06); the clock power on the workload waits for a whole run

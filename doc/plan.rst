@@ -367,6 +367,8 @@ The trunk runs east in the channel above the top row to the spine, then down the
 
 A node is the place of a trunk or branch stage, or one of the two points that divide its incoming wire into thirds. Each tap is fed from the node that reaches it first by a stage model, and among the nodes within 8 ps of that, from the nearest. A node's feeds leave through one splitter placed at the node, whose input is the node's incoming wire, so a feed starts at the depth of the stage beside it rather than one stage below it. A splitter serves at most six feeds. It drives a tap within 60 um directly; a farther feed starts with its own buffer beside the splitter and has a repeater at most every 100 um. A feed to a tap in the spine may run at most one stage east or west and one stage north or south, so no feed runs alongside the trunk or another feed in the spine for more than one stage. Feeds to the outer columns run over the macros, which block only M1 to M4.
 
+The first plan's stage model reads a loaded trunk or branch stage at 31 to 34 ps, where the tree's own global route reads 42 to 52 ps, and it takes no account of a tap's own delay from its input to its latest sink, which ranges from 30 to 86 ps over the taps of the fourth tree, the most for a tap whose clock gate clone drives 27 registers. The feeds are therefore planned a second time on a global route of the first plan's tree, with each node at its measured arrival and each tap with its measured own delay. The second plan is the least bound on the sum of a tap's feed estimate and its own delay that every tap can meet under the limits of six feeds and 200 um of direct wire a node. Taps with the fewest nodes within the bound choose first, each the nearest node that keeps it within the bound, and the bound is found by bisection. The far taps then take long feeds of lightly loaded buffers from early nodes instead of the last loaded stages of a branch: the taps at the east end of the lower row gap, for instance, are fed from the upper row gap. The first plan's splitters and feed buffers are taken out.
+
 Registers and clone clock pins are split into groups of about 270, and each group into taps of at most 12 leaves. A leaf is an SLVT BUFx12f driving about 20 ungated registers, or a clock gate clone. The tap buffer drives its leaves directly, so every register sits two buffers below its tap. Each SRAM clock pin has a BUFx12f leaf beside the pin and a tap of its own, fed like any other tap. The stage builds the trunk, branches, feeds, taps and leaves itself; the tree builder makes only the mgmt_clk tree.
 
 Each of the 58 clock gates is an SLVT ICGx5, cloned once for about every 10 of its registers, and every clone shares the enable and test enable of its gate. A clone is a leaf of the tap nearest its registers.
@@ -471,7 +473,7 @@ The budget follows the path to the latest registers, those of rb7 below the last
      - 32.0 ps
      - 372.7 ps
 
-The budget does not close. The path has nine buffers, and the tree cannot reach 530 um and fan out to 13,300 sinks with fewer: six stages cover the distance at no more than 100 um each, and the splitter, tap and leaf give a fan-out of 6, 12 and 10 to 20. With the late derate an SLVT BUFx16f costs 19.5 ps at SS with no load and a 20 ps input transition, the six wires add about 12 ps each, and the tap and leaf stages, which must drive their fan-out, about 16 ps more between them, so this path cannot come under about 280 ps with any sizing of these stages. As built, the inputs along the trunk wires (the next stage, the branch stages and the splitters) raise the trunk stages to 41 to 52 ps, and the path reads 372.7 ps, 22.7 ps over the limit before the 25 ps that rounding and routing would need. The tree is kept because its taps are within one stage of their nodes and its balance is made on the layers that the routing stage keeps. On the global route of the routing stage it reads 389.4 ps of insertion and 40.6 ps of skew at SS (287.0 ps and 52.5 ps at FF), against 441.2 ps and 55.8 ps for the tree of release 1.0. On a routing trial it read 381.8 ps and 65.6 ps on the extraction before the ECO stage and 369.9 ps and 35.7 ps after it (run clock-05), against 368.1 ps and 44.4 ps for release 1.0: its taps as they arrive without their chains reach 363.1 ps routed, where release 1.0's reached 348.0 ps with long parallel feeds on M4 and M5, which the extraction reads at about 70% of the estimated capacitance. In the closing run signoff-10 it read 369.3 ps and 34.0 ps at SS (274.4 ps and 48.5 ps at FF), with the ECO stage's balance target, the latest tap without its chain, at 364.1 ps.
+The budget does not close. The path has nine buffers, and the tree cannot reach 530 um and fan out to 13,300 sinks with fewer: six stages cover the distance at no more than 100 um each, and the splitter, tap and leaf give a fan-out of 6, 12 and 10 to 20. With the late derate an SLVT BUFx16f costs 19.5 ps at SS with no load and a 20 ps input transition, the six wires add about 12 ps each, and the tap and leaf stages, which must drive their fan-out, about 16 ps more between them, so this path cannot come under about 280 ps with any sizing of these stages. As built, the inputs along the trunk wires (the next stage, the branch stages and the splitters) raise the trunk stages to 41 to 52 ps, and the path reads 372.7 ps, 22.7 ps over the limit before the 25 ps that rounding and routing would need. The tree is kept because its taps are within one stage of their nodes and its balance is made on the layers that the routing stage keeps. On the global route of the routing stage it reads 389.4 ps of insertion and 40.6 ps of skew at SS (287.0 ps and 52.5 ps at FF), against 441.2 ps and 55.8 ps for the tree of release 1.0. On a routing trial it read 381.8 ps and 65.6 ps on the extraction before the ECO stage and 369.9 ps and 35.7 ps after it (run clock-05), against 368.1 ps and 44.4 ps for release 1.0: its taps as they arrive without their chains reach 363.1 ps routed, where release 1.0's reached 348.0 ps with long parallel feeds on M4 and M5, which the extraction reads at about 70% of the estimated capacitance. In the closing run signoff-10 it read 369.3 ps and 34.0 ps at SS (274.4 ps and 48.5 ps at FF), with the ECO stage's balance target, the latest tap without its chain, at 364.1 ps. With the feeds planned a second time on measured arrivals (run clock-06), the tree reads 361.1 ps after the trim at the tree stage and 363.6 ps and 35.1 ps at SS on the global route of every net, against 389.4 ps and 40.6 ps, and its latest tap without its chain is 361.7 ps there, against 377.7 ps. Its figure once routed is not yet measured.
 
 Power grid
 ~~~~~~~~~~
