@@ -301,12 +301,12 @@ The feeds of the fourth tree are planned a second time on the tree's own global 
      - At the least bound the far taps take long feeds of lightly loaded buffers from the earliest nodes, which run side by side along the top channel and the upper row gap before they turn south, as the feeds of release 1.0 did, and the plan no longer says whether the spine rule and the 60 um limit on one direct feed still bind.
      - high
      - The second plan takes its candidates from the same rule as the first, so a tap in the spine keeps a feed of at most one stage each way, and a direct feed stays within 60 um. Outside the spine feeds may run side by side; their layers and global-route overflow are judged on the routing trial.
-     - global route of every net with no overflow, setup -3.8 ps and hold -8.6 ps at SS before repair (run clock-06); the layers of the feeds on a routed database wait for the routing trial
+     - routing trial of run clock-06: global route of every net with no overflow, setup -3.8 ps and hold -8.6 ps at SS before repair; 9,835 of the 9,978 um of trunk, branch, splitter and feed wire on M6 and M7 once routed (``trunk_layers.txt``), against 12,574 of 12,979 um for the fourth tree
    * - C29
      - With the far taps fed from the upper row gap, the latest registers would arrive at about 343.5 ps, 6.5 ps under the limit where the plan keeps 25 ps for rounding and routing, and the insertion budget still traces the nine-buffer path.
      - high
      - Not fixed: the tree stage reads 354.7 ps before balancing and 361.1 ps after the trim, 11.1 ps over the limit without the margin. The insertion delay stays listed in signoff/pending with the best measured figure.
-     - global route of run clock-06: 363.6 ps and 35.1 ps at SS, the latest tap without its chain at 361.7 ps; the routed figure waits for the routing trial, and the insertion delay stays in signoff/pending
+     - routing trial of run clock-06: 363.6 ps and 35.1 ps at SS on the global route, 362.0 ps and 41.6 ps after the ECO stage's balance on the extraction, the latest tap without its chain at 361.6 ps; the insertion delay stays in signoff/pending
    * - C30
      - The plan is solved on node arrivals of the first tree and on an uncalibrated feed estimate, then changes the tree it measured.
      - high
@@ -316,12 +316,12 @@ The feeds of the fourth tree are planned a second time on the tree's own global 
      - A long-fed tap parts from its neighbours near the root, so paths between it and branch-fed taps have about twice the clock that is not common to both, and the 5% derates and the different FF scaling of wire and buffers act on it, which costs hold at FF.
      - high
      - Hold is repaired at FF in both modes with its margin in the tree, routing and ECO stages. The cost is counted in hold buffers.
-     - tree stage of run clock-06: 4,822 hold buffers against 4,588 for the fourth tree; hold at FF on the extraction waits for the routing trial
+     - run clock-06: 4,822 hold buffers at the tree stage against 4,588, and 284 and 710 in the ECO stage's shift and functional passes against 248 and 400 for the fourth tree; hold at FF after the ECO stage is not yet measured
    * - C32
      - Repeaters of the long feeds crowd the pin channels and row gaps, and long feeds on M6, which the extraction reads about 12% slower than the estimate, move the latest taps after routing, so that the ECO stage retrims most taps.
      - medium
      - The ECO stage's balance on the extraction sets the target from the routed taps.
-     - the ECO stage's count of trimmed taps and its target against the global route's latest tap without its chain (361.7 ps), in the routing trial
+     - routing trial of run clock-06: the latest tap without its chain reads 361.6 ps routed against 361.7 ps on the global route, where the fourth tree's fell by 13.6 ps; the ECO stage trimmed 140 of 145 taps and laid 178 stages, against 110 and 69
    * - C33
      - The limit of 200 um of direct wire a node, not restated for one feed, would let one direct feed reach 117 ps of transition at the tap.
      - medium

@@ -473,7 +473,7 @@ The budget follows the path to the latest registers, those of rb7 below the last
      - 32.0 ps
      - 372.7 ps
 
-The budget does not close. The path has nine buffers, and the tree cannot reach 530 um and fan out to 13,300 sinks with fewer: six stages cover the distance at no more than 100 um each, and the splitter, tap and leaf give a fan-out of 6, 12 and 10 to 20. With the late derate an SLVT BUFx16f costs 19.5 ps at SS with no load and a 20 ps input transition, the six wires add about 12 ps each, and the tap and leaf stages, which must drive their fan-out, about 16 ps more between them, so this path cannot come under about 280 ps with any sizing of these stages. As built, the inputs along the trunk wires (the next stage, the branch stages and the splitters) raise the trunk stages to 41 to 52 ps, and the path reads 372.7 ps, 22.7 ps over the limit before the 25 ps that rounding and routing would need. The tree is kept because its taps are within one stage of their nodes and its balance is made on the layers that the routing stage keeps. On the global route of the routing stage it reads 389.4 ps of insertion and 40.6 ps of skew at SS (287.0 ps and 52.5 ps at FF), against 441.2 ps and 55.8 ps for the tree of release 1.0. On a routing trial it read 381.8 ps and 65.6 ps on the extraction before the ECO stage and 369.9 ps and 35.7 ps after it (run clock-05), against 368.1 ps and 44.4 ps for release 1.0: its taps as they arrive without their chains reach 363.1 ps routed, where release 1.0's reached 348.0 ps with long parallel feeds on M4 and M5, which the extraction reads at about 70% of the estimated capacitance. In the closing run signoff-10 it read 369.3 ps and 34.0 ps at SS (274.4 ps and 48.5 ps at FF), with the ECO stage's balance target, the latest tap without its chain, at 364.1 ps. With the feeds planned a second time on measured arrivals (run clock-06), the tree reads 361.1 ps after the trim at the tree stage and 363.6 ps and 35.1 ps at SS on the global route of every net, against 389.4 ps and 40.6 ps, and its latest tap without its chain is 361.7 ps there, against 377.7 ps. Its figure once routed is not yet measured.
+The budget does not close. The path has nine buffers, and the tree cannot reach 530 um and fan out to 13,300 sinks with fewer: six stages cover the distance at no more than 100 um each, and the splitter, tap and leaf give a fan-out of 6, 12 and 10 to 20. With the late derate an SLVT BUFx16f costs 19.5 ps at SS with no load and a 20 ps input transition, the six wires add about 12 ps each, and the tap and leaf stages, which must drive their fan-out, about 16 ps more between them, so this path cannot come under about 280 ps with any sizing of these stages. As built, the inputs along the trunk wires (the next stage, the branch stages and the splitters) raise the trunk stages to 41 to 52 ps, and the path reads 372.7 ps, 22.7 ps over the limit before the 25 ps that rounding and routing would need. The tree is kept because its taps are within one stage of their nodes and its balance is made on the layers that the routing stage keeps. On the global route of the routing stage it reads 389.4 ps of insertion and 40.6 ps of skew at SS (287.0 ps and 52.5 ps at FF), against 441.2 ps and 55.8 ps for the tree of release 1.0. On a routing trial it read 381.8 ps and 65.6 ps on the extraction before the ECO stage and 369.9 ps and 35.7 ps after it (run clock-05), against 368.1 ps and 44.4 ps for release 1.0: its taps as they arrive without their chains reach 363.1 ps routed, where release 1.0's reached 348.0 ps with long parallel feeds on M4 and M5, which the extraction reads at about 70% of the estimated capacitance. In the closing run signoff-10 it read 369.3 ps and 34.0 ps at SS (274.4 ps and 48.5 ps at FF), with the ECO stage's balance target, the latest tap without its chain, at 364.1 ps. With the feeds planned a second time on measured arrivals (run clock-06), the tree reads 361.1 ps after the trim at the tree stage and 363.6 ps and 35.1 ps at SS on the global route of every net, against 389.4 ps and 40.6 ps, and its latest tap without its chain is 361.7 ps there, against 377.7 ps. Routed, that tap reads 361.6 ps, against 364.1 ps for the fourth tree, and the ECO stage's balance sets the tree to 362.0 ps and 41.6 ps at SS, 12.0 ps over the limit.
 
 Power grid
 ~~~~~~~~~~

@@ -130,5 +130,44 @@ holds only once routed.
 Routing trial
 -------------
 
-Not run in this session: the routing stage, the ECO stage and its hold pass on the fifth tree take about an hour and
-a half on twelve threads, which the release 1.1 run held.
+The routing stage and the ECO stage on twelve threads from the tree stage's database above, by hand as
+``flow/backend.mk`` runs them. A copy of the routing stage on eight threads, started seven minutes earlier in the
+same folder, ran beside it for its first 20 minutes and was ended before its detailed route; the stage's log
+interleaves both.
+
+The routing stage's global route had no overflow again after its repair. Of the 9,978 um of trunk, branch, splitter and feed wire on its 133 nets, 9,835 um lie on M6 and M7 once routed (``trunk_layers.txt``), against 12,574 of 12,979 um on 176 nets for the fourth tree. Its detailed route went from 24,006 markers
+to 3 in nine passes and then held at one or two for 40 more, and the stage ended with one marker, an M3 spacing
+between VSS and a signal net (``route_drc.rpt``), where signoff-10 reached none in 15 passes. The ECO stage reroutes
+the nets it changes; whether that marker clears is for its route to show.
+
+The ECO stage's balance on the extraction of the routed wires:
+
+::
+
+   before   slow  clock insertion  361.6 ps  skew   66.2 ps
+   clock balance: sinks 295.4 to 361.6 ps at SS as extracted, skew 66.2 ps
+   clock balance: chains measure 1.095 of their nominal delay, target 361.6 ps without chains
+   clock balance: taps trimmed 140 of 145, stages laid 178, taken out 0
+   balanced slow  clock insertion  362.0 ps  skew   41.6 ps
+   balanced fast  clock insertion  269.5 ps  skew   45.5 ps
+
+=====================================  =========================  =========================
+figure at SS                           fourth tree (signoff-10)   fifth tree
+=====================================  =========================  =========================
+routed, before the ECO stage           391.4 ps, 74.5 ps          361.6 ps, 66.2 ps
+latest tap without its chain, routed   364.1 ps                   361.6 ps
+balanced by the ECO stage              369.3 ps, 34.7 ps          362.0 ps, 41.6 ps
+ECO hold buffers, shift and func       248, 400                   284, 710
+=====================================  =========================  =========================
+
+The fifth tree's latest tap without its chain reads 361.6 ps routed, the same as on the global route (361.7 ps),
+where the fourth tree's fell by 13.6 ps from its global route (377.7 ps) to its routed extraction; which of the
+fifth tree's taps set the routed target, and why they did not gain as the fourth tree's did, is not yet measured
+(review case C32). The balance lays 178 stages, against 69, because the routed sinks spread from 295.4 to 361.6 ps,
+against 328.8 to 361.1 ps after the tree stage's trim. After the balance the fifth tree would read 362.0 ps at SS, 7.3 ps earlier than the fourth tree's 369.3 ps and 12.0 ps over the limit, and it needs 346 more
+hold buffers in the ECO stage.
+
+Not measured in this session: the ECO stage's reroute, its hold pass, the finishing stage and the own check
+clock-report on the rerouted database, which were still running when this record was written, and the clock power on
+the workload. The fifth tree is therefore not in a release, and ``flow/cts.tcl`` at the head of the repository is
+the fifth tree's.
