@@ -39,5 +39,5 @@ hold-02,cb0da72,eco,7.1,0.0,11.6,0,0,,,load split in the hold pass tried on cloc
 scan-shift-02,1696b41,scan,,,,,,,,scan-shift check with a 100 ps clock-to-output delay in the flop models: on signoff-10's build chain 3 had failed from position 95 (clock through 16 cells against 10 for the flop before it) in the zero-delay simulation; with the delay 17 chains of 13306 flops pass; swapped flops still fail
 eco-06,c191ee1,eco,10.0,0.0,12.8,0,0,,,resume of clock-05's stalled incremental ECO route in a fresh session (3 threads): 150 markers and 1 pin without access; 154 nets rerouted (9 clock nets); markers 1020/83/52/11/11/0; no antenna violation; clock-report 370.6/34.1 ps SS (276.0/49.9 FF) against the balance's 370.5/35.0; hold pass (rerun alone at 12 threads after an out-of-memory stop beside signoff-10): load split of one net; finishing extraction setup +10.0 ps SS, hold +12.8 ps FF, no slew or cap violator
 signoff-10,cb0da72,signoff,29.2,0.0,11.6,0,0,11202.8,70205,closing run from a fresh clone and an empty build folder at cb0da72 (17:40 to 20:57; backend 1 h 56 min): fourth tree; ECO balance 110 taps trimmed; incremental ECO reroute of 1613 nets (246 clock nets) to 0 markers in 7 passes without DRT-1231; hold pass +11.6 ps FF; SIGNOFF PASS 28 passed in make signoff and SIGNOFF PASS 29 passed (record 18 of 18) in the release run; make signoff fail on scan-shift (zero-delay simulation race of the check; fixed in 1696b41 and passing on this build); clock-report open 369.3/34.0 ps SS (274.4/48.5 FF); not a release
-clock-06,20a9a02,cts,-3.8,-6.4,-8.6,0,,,,fifth clock tree attempt on signoff-10 scan.odb (3 threads): what sets the ECO target (taps 119 and 40; loaded stages 42 to 52 ps against the model 31 to 34); 12 tree-stage trials; kept: feeds planned a second time on measured node arrivals and tap own delays as the least bound under the node limits; tree stage 354.7 ps before balancing and 361.1 ps after trim (379.1 for the fourth tree); 465 delay stages (713); 4822 hold buffers (4588); routing-stage global route overflow 0; clock-report on the guides 363.6/35.1 ps SS (389.4/40.6 fourth tree); latest tap without chain 361.7 ps (377.7); routed figure not yet measured; WNS/TNS/hold columns are the global route before repair
+clock-06,20a9a02,cts,-3.8,-6.4,-8.6,0,,,,fifth clock tree attempt on signoff-10 scan.odb (3 threads): what sets the ECO target (taps 119 and 40; loaded stages 42 to 52 ps against the model 31 to 34); 12 tree-stage trials; kept: feeds planned a second time on measured node arrivals and tap own delays as the least bound under the node limits; tree stage 354.7 ps before balancing and 361.1 ps after trim (379.1 for the fourth tree); 465 delay stages (713); 4822 hold buffers (4588); routing-stage global route overflow 0; clock-report on the guides 363.6/35.1 ps SS (389.4/40.6 fourth tree); latest tap without chain 361.7 ps (377.7); routing trial (12 threads): routing stage ended with 1 M3 spacing marker; routed latest tap without chain 361.6 ps (364.1 fourth tree); ECO balance 362.0/41.6 ps SS (369.3/34.7); ECO hold buffers 284+710 (248+400); ECO reroute, hold pass and clock-report on the rerouted database not measured; WNS/TNS/hold columns are the global route before repair
 release-1.1,36efc58,signoff,29.2,0.0,11.6,0,0,11202.8,70205,release 1.1: make signoff from a fresh clone and an empty build folder at 36efc58 (21:50 to 01:41; backend 1 h 56 min) and signoff run --release on the same build on cores 12-14 (00:11 to 01:55); build byte for byte that of signoff-10 through routing and equal in the final netlist SPEF body and stage reports; SIGNOFF PASS 28 passed in make signoff and SIGNOFF PASS 29 passed (record 18 of 18) in the release run; make signoff open on clock-report only (369.3/34.0 ps SS); scan-shift pass; hold +11.6 ps FF func and +13.5 ps shift; latency 4 cycles all banks; tagged release-1.1
