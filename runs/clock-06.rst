@@ -167,7 +167,18 @@ fifth tree's taps set the routed target, and why they did not gain as the fourth
 against 328.8 to 361.1 ps after the tree stage's trim. After the balance the fifth tree would read 362.0 ps at SS, 7.3 ps earlier than the fourth tree's 369.3 ps and 12.0 ps over the limit, and it needs 346 more
 hold buffers in the ECO stage.
 
-Not measured in this session: the ECO stage's reroute, its hold pass, the finishing stage and the own check
+The ECO stage then changed 1,254 cells and took the wires off 2,386 of 73,865 signal nets, 369 of the 1,994 clock
+nets among them. Its incremental route read 3,182 and 209 markers and stopped in its third pass on lost pin access,
+as in run clock-05:
+
+::
+
+   [ERROR DRT-1231] Pin g_host\[1\].u_bank.bank_data\[52\]$_DFF_P_/SI does not have access point
+   markers after each pass: 3182, 209
+   nets of pins without access rerouted: 1 of 1, clock nets 0
+
+Not measured in this session: the rest of the ECO stage's route (in the same session, then by the recipe's resume
+in a fresh session if that fails), its hold pass, the finishing stage and the own check
 clock-report on the rerouted database, which were still running when this record was written, and the clock power on
 the workload. The fifth tree is therefore not in a release, and ``flow/cts.tcl`` at the head of the repository is
 the fifth tree's.
