@@ -177,8 +177,9 @@ as in run clock-05:
    markers after each pass: 3182, 209
    nets of pins without access rerouted: 1 of 1, clock nets 0
 
-Not measured in this session: the rest of the ECO stage's route (in the same session, then by the recipe's resume
-in a fresh session if that fails), its hold pass, the finishing stage and the own check
-clock-report on the rerouted database, which were still running when this record was written, and the clock power on
-the workload. The fifth tree is therefore not in a release, and ``flow/cts.tcl`` at the head of the repository is
-the fifth tree's.
+The routing trial was stopped at the end of its session, during the second route of that ECO stage, and was not
+continued. Not measured on the fifth tree therefore: the rest of the ECO stage's route (in the same session, then by
+the resume in a fresh session if that fails), its hold pass, the finishing stage, the own check clock-report on the
+rerouted database and the clock power on the workload. The cause of the lost pin access is taken up on this trial's
+databases in run eco-07, and the tree is followed by the sixth attempt (run clock-07). The fifth tree is not in a
+release.
