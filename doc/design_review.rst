@@ -337,3 +337,28 @@ The feeds of the fourth tree are planned a second time on the tree's own global 
      - low
      - Stages that feed no tap are taken out after the second plan. The tree's power on the workload is counted in the run record.
      - delay stages at the tree stage: 465 against 713 (run clock-06); the clock power on the workload waits for a whole run
+   * - C36
+     - The lines' budget priced each input at the end of the root's wire and of a line's last wire at the driver's Liberty slope alone (0.8 ps), leaving out the wire's resistance, and took the root at 38.0 ps with eight inputs at its end, where release 1.1's own stages show about 1.4 ps an input and 43 to 50 ps for such a root.
+     - high
+     - The budget takes 1.4 ps an input at the end of a wire, a root with three inputs at its end and one shared line head, forks at the top of the spine and the slower edge into the first line stage. It then reads 336.6 ps at mean stage delays, over the 325 ps gate, and the lines were not built.
+     - run clock-07: the line budget in the specification, section Lines from the root
+   * - C37
+     - The budget path took the east hub's tap with 63.0 ps of own delay, while the same hub serves taps of 71.5 and 76.4 ps, and k-means over the latest taps leaves some 77 and 117 um from their hub, beyond the 60 um of direct drive.
+     - high
+     - The budget takes the largest own delay among the taps that the east hub drives directly (tap 122, 71.5 ps). The hub placement was not changed, since the attempt stopped at the budget.
+     - run clock-07: the line budget in the specification
+   * - C38
+     - The line and splitter rows were means and one chosen maximum, while insertion is set by the latest of six lines (about 173 ps for five stages, against 162.0 ps) and one splitter of release 1.1 reads 62.1 ps at 60.3 um.
+     - medium
+     - The specification gives the path at mean delays (336.6 ps) and with the latest line and slowest splitter (about 368 ps).
+     - run clock-07
+   * - C39
+     - The second plan would take each hub at an arrival measured with one splitter and move every trunk node by one shift read at trunk stage 1 after the netlist had been edited, so its bound is optimistic by 3 to 10 ps and differs between hub and trunk nodes.
+     - medium
+     - Not fixed: the lines were not built, since their budget missed the gate.
+     - none; the lines are not in the flow
+   * - C40
+     - ``scripts/chain_delay.tcl`` printed the transition 1e12 too large, so the input transitions of the measured stages could not be read.
+     - low
+     - Fixed before the measurement was recorded: the column gives the transition in ps (11.6 to 94.5 ps on release 1.1's extraction).
+     - run clock-07

@@ -473,7 +473,80 @@ The budget follows the path to the latest registers, those of rb7 below the last
      - 32.0 ps
      - 372.7 ps
 
-The budget does not close. The path has nine buffers, and the tree cannot reach 530 um and fan out to 13,300 sinks with fewer: six stages cover the distance at no more than 100 um each, and the splitter, tap and leaf give a fan-out of 6, 12 and 10 to 20. With the late derate an SLVT BUFx16f costs 19.5 ps at SS with no load and a 20 ps input transition, the six wires add about 12 ps each, and the tap and leaf stages, which must drive their fan-out, about 16 ps more between them, so this path cannot come under about 280 ps with any sizing of these stages. As built, the inputs along the trunk wires (the next stage, the branch stages and the splitters) raise the trunk stages to 41 to 52 ps, and the path reads 372.7 ps, 22.7 ps over the limit before the 25 ps that rounding and routing would need. The tree is kept because its taps are within one stage of their nodes and its balance is made on the layers that the routing stage keeps. On the global route of the routing stage it reads 389.4 ps of insertion and 40.6 ps of skew at SS (287.0 ps and 52.5 ps at FF), against 441.2 ps and 55.8 ps for the tree of release 1.0. On a routing trial it read 381.8 ps and 65.6 ps on the extraction before the ECO stage and 369.9 ps and 35.7 ps after it (run clock-05), against 368.1 ps and 44.4 ps for release 1.0: its taps as they arrive without their chains reach 363.1 ps routed, where release 1.0's reached 348.0 ps with long parallel feeds on M4 and M5, which the extraction reads at about 70% of the estimated capacitance. In the closing run signoff-10 it read 369.3 ps and 34.0 ps at SS (274.4 ps and 48.5 ps at FF), with the ECO stage's balance target, the latest tap without its chain, at 364.1 ps. With the feeds planned a second time on measured arrivals (run clock-06), the tree reads 361.1 ps after the trim at the tree stage and 363.6 ps and 35.1 ps at SS on the global route of every net, against 389.4 ps and 40.6 ps, and its latest tap without its chain is 361.7 ps there, against 377.7 ps. Routed, that tap reads 361.6 ps, against 364.1 ps for the fourth tree, and the ECO stage's balance sets the tree to 362.0 ps and 41.6 ps at SS, 12.0 ps over the limit.
+The budget does not close. The path has nine buffers, and the tree cannot reach 530 um and fan out to 13,300 sinks with fewer: six stages cover the distance at no more than 100 um each, and the splitter, tap and leaf give a fan-out of 6, 12 and 10 to 20. The inputs along the trunk wires (the next stage, the branch stages and the splitters) raise the trunk stages to 41 to 52 ps, where a stage that drives only its wire and the next stage costs 29 to 35 ps. With the feeds planned a second time on measured arrivals, the fifth tree reads 362.0 ps and 41.6 ps at SS after the ECO stage's balance on its routing trial (run clock-06), and release 1.1's tree reads 369.3 ps and 34.0 ps. The earlier attempts are recorded in the run records.
+
+Lines from the root
+^^^^^^^^^^^^^^^^^^^
+
+A line is a chain of SLVT BUFx16f stages that drives only its own wire and the next stage, from the end of the root's wire along the channel and down to a hub at a group of far taps, where splitters feed the taps. Its budget was set up from measured stage delays before it was built (run clock-07), and it misses the 325 ps that would leave 25 ps of the limit for the routed wires and the ECO stage's balance, so the tree has no lines. The stage delays below are measured on the extraction of release 1.1's routed database at SS with the late derate (``scripts/chain_delay.tcl``). A chain stage is a feed buffer of release 1.1 that drives only its wire and the next feed buffer.
+
+.. list-table:: Stage delays at SS on release 1.1's extraction
+   :header-rows: 1
+
+   * - stage
+     - wire
+     - delay
+   * - trunk stage with inputs along its wire (next stage, splitters at the thirds, branch stages)
+     - 84 to 98 um
+     - 36.6 to 54.3 ps
+   * - chain stage, one BUFx16f at the end (16 stages)
+     - 80 to 90 um
+     - 27.2 to 43.0 ps, 32.4 ps mean (0.381 ps/um)
+   * - chain stage, one BUFx16f at the end (9 stages)
+     - 90 to 100 um
+     - 28.9 to 46.8 ps, 34.8 ps mean (0.365 ps/um)
+   * - splitter with six feed buffers beside it (7 stages)
+     - under 10 um
+     - 27.0 to 30.7 ps
+   * - splitter driving four to six taps directly (8 stages)
+     - 39 to 62 um
+     - 32.3 to 42.1 ps
+
+An input added at the end of a stage's wire costs about 1.4 ps, the step between trunk stages 1 and 2 of release 1.1 once their wire lengths are allowed for. The Liberty slope of the driver alone (0.8 ps for 2.34 fF) leaves out the wire's resistance, 1.0 to 1.3 kohm over 88 um. The latest taps that a line would serve are those at the east end of the lower row gap, about 432 um from the fork, among them tap 122 of release 1.1 with 71.5 ps from its input to its latest register.
+
+.. list-table:: Line budget to the latest register, east end of the lower row gap, at mean stage delays
+   :header-rows: 1
+
+   * - stage
+     - wire driven
+     - arrival added
+     - arrival
+   * - port and input wire
+     - 6 um to the root
+     - 11.3 ps
+     - 11.3 ps
+   * - root at the pin
+     - 88 um east on M6, with trunk stage 1, its splitter and one line stage at the end
+     - 38.0 ps
+     - 49.3 ps
+   * - five line stages
+     - 432 um, 86 um each, east along the channel on M6 and south on M7
+     - 162.0 ps
+     - 211.3 ps
+   * - slower edge from the loaded root into the first line stage
+     -
+     - 2.0 ps
+     - 213.3 ps
+   * - four line stages at the top of the spine, where the lines to the spine's hubs leave
+     -
+     - 5.6 ps
+     - 218.9 ps
+   * - three more splitters at the hub
+     -
+     - 4.2 ps
+     - 223.1 ps
+   * - splitter at the hub
+     - up to six taps within 60 um, at most 200 um of wire
+     - 42.0 ps
+     - 265.1 ps
+   * - tap buffer, clock gate clone and registers (tap 122)
+     - as placed
+     - 71.5 ps
+     - 336.6 ps
+
+At mean stage delays the line misses 325 ps by 11.6 ps. Insertion is set by the latest of the lines and not by a mean, and the latest of six five-stage lines drawn from the measured stages reads about 173 ps in place of 162.0 ps. A hub splitter may drive six taps at up to 60 um, and release 1.1 has one splitter at 62.1 ps for a tap 60.3 um away. With those figures the path comes to about 368 ps. With no input at any fork or hub beyond the next stage, the same path would still read 11.3 + 36.6 + 162.0 + 42.0 + 71.5 = 323.4 ps, so the line misses the budget on its wire and fan-out stages alone. The figure that decides it is the delay per um of a BUFx16f chain on M6 and M7, 0.365 to 0.381 ps/um at 80 to 100 um a stage, which puts 162 ps on the 432 um from the fork to the hub before the 113.5 ps of the splitter, tap and clone below it.
+
+A wire of lower resistance is the lever that this budget leaves. M6 and M7 take only the minimum width of 0.032 um or a width of 0.16 um or more, by the kit's width table, and 0.16 um clock wires have not been routed or extracted in this flow.
 
 Power grid
 ~~~~~~~~~~
