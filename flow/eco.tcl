@@ -200,11 +200,12 @@ set changed [eco_legalize $block $old_masters]
 
 # reroute
 # Only the nets that the balance and the repair changed lose their wires, with those of the routing stage's own
-# markers. Every other net keeps its wires, clock nets included, so that the balance measured on their extraction holds
-# after the route and a later change can keep to the metal. On release 1.0's routed database this routed 1,918 nets to
-# no marker in seven passes (run eco-05). ECO_ROUTE=full takes the wires off every signal net instead. When the
-# incremental route stops the stage, its route is first resumed in a fresh session on the nets of its markers
-# (flow/eco_resume.tcl); the full route is the last fallback, and it gives up the kept clock wires.
+# markers and the few that meet a pin away from its access points. Every other net keeps its wires, clock nets
+# included, so that the balance measured on their extraction holds after the route and a later change can keep to the
+# metal. On release 1.0's routed database this routed 1,918 nets to no marker in seven passes (run eco-05).
+# ECO_ROUTE=full takes the wires off every signal net instead. When the incremental route stops the stage, its route
+# is first resumed in a fresh session on the nets of its markers (flow/eco_resume.tcl); the full route is the last
+# fallback, and it gives up the kept clock wires.
 set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
 if {$route_mode ni {full incremental}} {
   puts "ECO_ROUTE must be full or incremental, not $route_mode"
@@ -224,6 +225,14 @@ foreach line [split [read $marker_file] \n] {
   }
 }
 close $marker_file
+
+# Kept nets whose wire meets a pin away from its access points are rerouted too, because a pass that rips one of
+# them up can stop the route on DRT-1231 (flow/eco_route.tcl).
+set off_access [off_access_nets $block]
+puts "kept nets meeting a pin away from its access points: [llength $off_access], clock nets\
+  [clock_net_count $off_access]"
+lappend touched {*}$off_access
+
 if {$route_mode eq "full"} {
   set touched {}
   foreach net [$block getNets] {

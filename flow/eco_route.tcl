@@ -91,6 +91,133 @@ proc unroute {nets} {
   return $count
 }
 
+# kept wires that meet a pin away from its access points
+# The router can leave a net's wire as two paths that meet at the edge of one of its routing windows, on a pin whose
+# access points all lie on the other side of that edge. An incremental route that rips the net up in the window beyond
+# the edge then finds that pin without an access point and stops with DRT-1231. In runs clock-05 and clock-06 this
+# was the M2 strap of a flop's scan input, which reaches 2 nm past the window edge at x = 188.670 um. Window edges lie
+# on gcell lines, so a wire point on a pin in a gcell that holds none of the pin's access points marks such a net.
+# These nets lose their wires with the changed ones, so that the router connects them at an access point again.
+proc off_access_nets {block} {
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set gcell [list [lindex $grid_x 0] [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}] \
+    [lindex $grid_y 0] [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]]
+
+  # access points of every cell pin in all its patterns, from the cell's lower left corner
+  set access {}
+  foreach point [$block getAccessPoints] {
+    set mpin [$point getMPin]
+    if {$mpin eq "NULL"} continue
+    dict lappend access "[[$mpin getMaster] getName]/[[$mpin getMTerm] getName]" \
+      [concat [lrange [$point getPoint] 0 1] [[$point getLayer] getName]]
+  }
+
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set pin_cells [gcells $gcell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      if {[llength $pin_cells] < 2} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set shapes {}
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getType] eq "ROUTING"} {
+          lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+      set origin [$inst getBBox]
+      set point_cells {}
+      set key "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"
+      foreach point [expr {[dict exists $access $key] ? [dict get $access $key] : {}}] {
+        lassign $point x y layer
+        set x [expr {$x + [$origin xMin]}]
+        set y [expr {$y + [$origin yMin]}]
+        if {![overlaps_any $shapes $layer [list $x $y $x $y]]} continue
+        lappend point_cells {*}[gcells $gcell [list $x $y $x $y]]
+      }
+      if {[llength [lmap cell $pin_cells {expr {$cell in $point_cells ? [continue] : $cell}}]] == 0} continue
+      lappend pins [list $shapes $point_cells]
+    }
+    if {[llength $pins] == 0} continue
+
+    set wire_points [wire_points [$net getWire]]
+    foreach pin $pins {
+      lassign $pin shapes point_cells
+      set stranded 0
+      foreach point $wire_points {
+        lassign $point layer x y
+        if {[overlaps_any $shapes $layer [list $x $y $x $y]] && [gcells $gcell [list $x $y $x $y]] ni $point_cells} {
+          set stranded 1
+          break
+        }
+      }
+      if {$stranded} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# gcells that a rectangle touches, as column,row
+proc gcells {gcell rect} {
+  lassign $gcell x_origin x_step y_origin y_step
+  lassign $rect x_low y_low x_high y_high
+  set cells {}
+  for {set column [expr {($x_low - $x_origin) / $x_step}]} {$column <= ($x_high - $x_origin) / $x_step} {incr column} {
+    for {set row [expr {($y_low - $y_origin) / $y_step}]} {$row <= ($y_high - $y_origin) / $y_step} {incr row} {
+      lappend cells $column,$row
+    }
+  }
+  return $cells
+}
+
+proc rect_overlap {a b} {
+  set x_low [expr {max([lindex $a 0], [lindex $b 0])}]
+  set y_low [expr {max([lindex $a 1], [lindex $b 1])}]
+  set x_high [expr {min([lindex $a 2], [lindex $b 2])}]
+  set y_high [expr {min([lindex $a 3], [lindex $b 3])}]
+  if {$x_low > $x_high || $y_low > $y_high} {
+    return {}
+  }
+  return [list $x_low $y_low $x_high $y_high]
+}
+
+# whether any of the rectangles on a layer (layer x_low y_low x_high y_high) and a rectangle overlap
+proc overlaps_any {rects layer rect} {
+  foreach other $rects {
+    if {[lindex $other 0] eq $layer && [rect_overlap [lrange $other 1 end] $rect] ne ""} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# points of a wire's paths and vias, as layer x y
+proc wire_points {wire} {
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set previous [lrange [$decoder getPoint] 0 1]
+      lappend points [list [[$decoder getLayer] getName] {*}$previous]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      lappend points [list [[$via getBottomLayer] getName] {*}$previous] [list [[$via getTopLayer] getName] {*}$previous]
+    }
+  }
+  return $points
+}
+
 proc clock_net_count {nets} {
   set count 0
   foreach net $nets {

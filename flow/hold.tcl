@@ -220,7 +220,12 @@ report_slack repaired
 set changed [eco_legalize $block $old_masters]
 
 # route of the changed nets
+# Kept nets whose wire meets a pin away from its access points lose their wires too, as in the ECO stage's route.
 set touched [eco_changed_nets $block $old_connections $changed]
+set off_access [off_access_nets $block]
+puts "kept nets meeting a pin away from its access points: [llength $off_access], clock nets\
+  [clock_net_count $off_access]"
+set touched [lsort -unique [concat $touched $off_access]]
 puts "nets rerouted: [llength $touched] of [llength [$block getNets]] ([unroute $touched] had wires),\
   clock nets [clock_net_count $touched]"
 global_route -end_incremental -allow_congestion -congestion_report_file $backend/hold_congestion.rpt

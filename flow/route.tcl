@@ -131,6 +131,64 @@ if {1e12 * [sta::worst_slack_cmd max] < $setup_margin || [hold_slack] < $hold_ma
 detailed_route -output_drc $backend/route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detailed route violations: $violations"
+
+# markers against the grid
+# The router can keep an access via within spacing of the landing of a grid stack to its last pass, and a route of
+# that net alone puts the via back in the same place. In run clock-06 this was net7131 on a flop's scan enable strap,
+# 14 nm above the M3 landing of a VSS stack. The grid shapes of the remaining markers get keep-outs widened by the
+# layer's spacing, the signal nets of those markers are routed again, and the keep-outs are removed.
+if {$violations > 0} {
+  set marker_nets {}
+  set keepouts {}
+  set marker_file [open $backend/route_drc.rpt]
+  foreach line [split [read $marker_file] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set supplies {}
+      foreach source $sources {
+        if {![regexp {^net:(.+)$} $source -> name] || [set net [$block findNet $name]] eq "NULL"} continue
+        if {[$net isSpecial]} {
+          lappend supplies $net
+        } elseif {[$net getWire] ne "NULL"} {
+          dict set marker_nets $name $net
+        }
+      }
+    } elseif {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 name]} {
+      set layer [[[ord::get_db] getTech] findLayer $name]
+      set dbu [[ord::get_db] getDbuPerMicron]
+      set spacing [$layer getSpacing]
+      set marker [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+      foreach net $supplies {
+        foreach swire [$net getSWires] {
+          foreach box [$swire getWires] {
+            if {[$box isVia]} {
+              set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+              if {$layer ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
+            } elseif {[$box getTechLayer] ne $layer} {
+              continue
+            }
+            if {[$box xMin] > [lindex $marker 2] || [$box xMax] < [lindex $marker 0] ||
+                [$box yMin] > [lindex $marker 3] || [$box yMax] < [lindex $marker 1]} continue
+            lappend keepouts [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $spacing}] \
+              [expr {[$box yMin] - $spacing}] [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+          }
+        }
+      }
+    }
+  }
+  close $marker_file
+  foreach net [dict values $marker_nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "grid keep-outs: [llength $keepouts], nets of markers routed again: [dict keys $marker_nets]"
+  file rename -force $backend/route_drc.rpt $backend/route_drc_first.rpt
+  detailed_route -output_drc $backend/route_drc.rpt -verbose 1
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+  set violations [detailed_route_num_drvs]
+  puts "detailed route violations after the second route: $violations"
+}
+
 write_db $backend/route.odb
 
 # trunk layers after routing
