@@ -42,3 +42,5 @@ signoff-10,cb0da72,signoff,29.2,0.0,11.6,0,0,11202.8,70205,closing run from a fr
 clock-06,20a9a02,cts,-3.8,-6.4,-8.6,0,,,,fifth clock tree attempt on signoff-10 scan.odb (3 threads): what sets the ECO target (taps 119 and 40; loaded stages 42 to 52 ps against the model 31 to 34); 12 tree-stage trials; kept: feeds planned a second time on measured node arrivals and tap own delays as the least bound under the node limits; tree stage 354.7 ps before balancing and 361.1 ps after trim (379.1 for the fourth tree); 465 delay stages (713); 4822 hold buffers (4588); routing-stage global route overflow 0; clock-report on the guides 363.6/35.1 ps SS (389.4/40.6 fourth tree); latest tap without chain 361.7 ps (377.7); routing trial (12 threads): routing stage ended with 1 M3 spacing marker; routed latest tap without chain 361.6 ps (364.1 fourth tree); ECO balance 362.0/41.6 ps SS (369.3/34.7); ECO hold buffers 284+710 (248+400); ECO reroute, hold pass and clock-report on the rerouted database not measured; WNS/TNS/hold columns are the global route before repair
 release-1.1,36efc58,signoff,29.2,0.0,11.6,0,0,11202.8,70205,release 1.1: make signoff from a fresh clone and an empty build folder at 36efc58 (21:50 to 01:41; backend 1 h 56 min) and signoff run --release on the same build on cores 12-14 (00:11 to 01:55); build byte for byte that of signoff-10 through routing and equal in the final netlist SPEF body and stage reports; SIGNOFF PASS 28 passed in make signoff and SIGNOFF PASS 29 passed (record 18 of 18) in the release run; make signoff open on clock-report only (369.3/34.0 ps SS); scan-shift pass; hold +11.6 ps FF func and +13.5 ps shift; latency 4 cycles all banks; tagged release-1.1
 clock-07,b74f1dd,budget,,,,,,,,sixth clock tree attempt (lines of fan-out-1 BUFx16f stages from the end of the root's wire to hubs at the far taps): stage delays measured by scripts/chain_delay.tcl on release 1.1's extraction (chain stages 32.4 ps at 80 to 90 um and 34.8 ps at 90 to 100 um; loaded trunk stages 36.6 to 54.3 ps); budget after a fresh review (cases C36 to C40) 336.6 ps at SS at mean stage delays to the east end of the lower row gap against a gate of 325 ps; stopped at the first gate; no tree built
+eco-07,6e717c0,eco,,,,,1,,,cause of DRT-1231 on run clock-06's databases: kept wires meeting a pin's end across a third-pass window edge away from its access points (24 nets in clock-06 and 23 in clock-05 with both stopped pins among them); with them rerouted the ECO route from clock-06's eco_global_route.odb passed without DRT-1231 (markers 3192/210/166/9/5/5 then 1 for 18 passes) and kept the routing stage's M3 marker (VSS stack against net7131's via 14 nm away); routing-stage fix (grid shape kept out and the marker's nets routed again) cleared it in a local check (8/2/2/2/0); fixes in 6e717c0
+signoff-11,b74f1dd,eco,,,,0,1,,,closing run of the fifth tree from a fresh clone and an empty build folder (04:03 to 06:34, 12 threads on 11 cores): repeated clock-06's trial exactly (tree 354.7/361.1 ps; routing overflow 0 and one M3 marker; ECO 2386 nets rerouted then DRT-1231 at the same pin after 3182/209 markers); stopped once the causes were found; restarted with the fixes as signoff-12
