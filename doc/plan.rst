@@ -556,7 +556,7 @@ The grid has M1 and M2 rails under the standard-cell rows and an M9 mesh over th
 Routing and ECO
 ~~~~~~~~~~~~~~~
 
-Signals route on M2 to M7 and the clock tree above the leaves on M6 and M7. The routing stage must end with no marker. Where the detailed route leaves a marker against a shape of the grid, the shape is kept out by the layer's spacing and the marker's signal nets are routed again, because a route of such a net alone puts its via back in the same place. In run clock-06 this was the access via of a scan-enable net on a flop's M2 strap, 14 nm above the M3 landing of a VSS stack where M3 needs 18 nm.
+Signals route on M2 to M7 and the clock tree above the leaves on M6 and M7. The routing stage must end with no marker. Where the detailed route leaves a marker against a shape of the grid, the shape is kept out by the layer's spacing and the marker's signal nets are routed again, because a route of such a net alone puts its via back in the same place. In run clock-06 this was the access via of a scan-enable net on a flop's M2 strap, 14 nm above the M3 landing of a VSS stack where M3 needs 18 nm. In the closing run signoff-12 that second route, in the same session as the first, kept the via and left two markers, where a fresh session had cleared it, so this step is not yet effective.
 
 The ECO stage and its hold pass keep the wires of every net that they do not change and route the changed nets incrementally, so that the clock balance measured on the extraction holds after the route. A kept net also loses its wire when it meets a pin in a gcell that holds none of the pin's access points. The detailed router works in windows of seven gcells, which its second and third passes shift by two and five gcells. These offsets are taken from where both stops occurred and not from the router's source. The routing stage can leave a pin's wire in two parts that meet on a window edge, with the pin's access points on one side and only the pin's end on the other. When a pass of the incremental route rips that net up in the window that holds the end, it finds no access point there and stops with DRT-1231 ("pin does not have access point"). Runs clock-05 and clock-06 stopped so at the scan inputs of bank flops whose M2 straps end 2 nm past a third-pass window edge. On run clock-06's database 24 such nets were found, all on the scan-input and scan-enable straps of SDFHx1 flops, and with them rerouted the route passed without DRT-1231 (run eco-07). When the incremental route still stops, it is resumed in a fresh session on the nets of its markers (``flow/eco_resume.tcl``), and a route of every signal net is the last fallback.
 

@@ -103,7 +103,7 @@ Not checked here
 ----------------
 
 - The whole ECO stage with the change from ``final.odb``, its hold pass and the clock figures after it: these are in
-  the closing run signoff-12.
+  the closing run signoff-12, which left the M3 marker (run signoff-12).
 - The routing stage with the change: its second route runs in the same session as the first, where the local check
   ran it in a fresh one (closing run signoff-12).
 - DRT-1231 itself was not produced again from the same database: a reproduction was ended in its second pass for lack

@@ -44,3 +44,4 @@ release-1.1,36efc58,signoff,29.2,0.0,11.6,0,0,11202.8,70205,release 1.1: make si
 clock-07,b74f1dd,budget,,,,,,,,sixth clock tree attempt (lines of fan-out-1 BUFx16f stages from the end of the root's wire to hubs at the far taps): stage delays measured by scripts/chain_delay.tcl on release 1.1's extraction (chain stages 32.4 ps at 80 to 90 um and 34.8 ps at 90 to 100 um; loaded trunk stages 36.6 to 54.3 ps); budget after a fresh review (cases C36 to C40) 336.6 ps at SS at mean stage delays to the east end of the lower row gap against a gate of 325 ps; stopped at the first gate; no tree built
 eco-07,6e717c0,eco,,,,,1,,,cause of DRT-1231 on run clock-06's databases: kept wires meeting a pin's end across a third-pass window edge away from its access points (24 nets in clock-06 and 23 in clock-05 with both stopped pins among them); with them rerouted the ECO route from clock-06's eco_global_route.odb passed without DRT-1231 (markers 3192/210/166/9/5/5 then 1 for 18 passes) and kept the routing stage's M3 marker (VSS stack against net7131's via 14 nm away); routing-stage fix (grid shape kept out and the marker's nets routed again) cleared it in a local check (8/2/2/2/0); fixes in 6e717c0
 signoff-11,b74f1dd,eco,,,,0,1,,,closing run of the fifth tree from a fresh clone and an empty build folder (04:03 to 06:34, 12 threads on 11 cores): repeated clock-06's trial exactly (tree 354.7/361.1 ps; routing overflow 0 and one M3 marker; ECO 2386 nets rerouted then DRT-1231 at the same pin after 3182/209 markers); stopped once the causes were found; restarted with the fixes as signoff-12
+signoff-12,6e717c0,eco,,,,0,2,,,closing run of the fifth tree with the eco-07 fixes (06:34 to 09:32; front end and tree taken from signoff-11): routing stage ended with the M3 marker and its second route in the same session left 2 markers on net7131 against the VSS stack; ECO balance 362.0/41.6 ps SS; incremental route with 25 off-access nets rerouted passed without DRT-1231 and settled at 1 marker (the M3 one); stopped in the resume at the end of the session
