@@ -14,7 +14,7 @@ final: $(BUILD_BACKEND)/final.gds $(BUILD_BACKEND)/final.png
 # content stamps
 BACKEND_INPUTS_scan = $(BUILD)/place.hash flow/scan.tcl
 BACKEND_INPUTS_cts = $(BUILD_BACKEND)/scan.hash flow/cts.tcl constraints/func.sdc
-BACKEND_INPUTS_route = $(BUILD_BACKEND)/cts.hash flow/route.tcl constraints/func.sdc
+BACKEND_INPUTS_route = $(BUILD_BACKEND)/cts.hash flow/route.tcl flow/route_fill.tcl constraints/func.sdc
 BACKEND_INPUTS_eco = $(BUILD_BACKEND)/route.hash flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/eco_route.tcl \
 	flow/eco_resume.tcl flow/unrouted_nets.tcl flow/hold.tcl constraints/func.sdc
 BACKEND_INPUTS_final = $(BUILD_BACKEND)/eco.hash flow/finish.tcl flow/stream.py constraints/func.sdc
@@ -39,9 +39,11 @@ $(BUILD_BACKEND)/cts.odb: $(BUILD_BACKEND)/cts.hash $(BUILD_BACKEND)/scan.odb
 	$(OPENROAD) -log $(BUILD_BACKEND)/cts.log flow/cts.tcl
 
 # routing and fill
-# The stage writes route.odb, then final.odb and final.def once the rows are filled.
+# The stage writes route.odb, then final.odb and final.def in a second session, which routes the nets of any
+# markers against the grid again and fills the rows.
 $(BUILD_BACKEND)/final.odb: $(BUILD_BACKEND)/route.hash $(BUILD_BACKEND)/cts.odb
 	$(OPENROAD) -log $(BUILD_BACKEND)/route.log flow/route.tcl
+	$(OPENROAD) -log $(BUILD_BACKEND)/route_fill.log flow/route_fill.tcl
 
 # The ECO keeps the routed database as it is when nothing needs repair. Its hold pass works on the extraction of the
 # rerouted wires, made in a session of its own as before the repair. When the incremental route fails, its route is
