@@ -546,7 +546,29 @@ An input added at the end of a stage's wire costs about 1.4 ps, the step between
 
 At mean stage delays the line misses 325 ps by 11.6 ps. Insertion is set by the latest of the lines and not by a mean, and the latest of six five-stage lines drawn from the measured stages reads about 173 ps in place of 162.0 ps. A hub splitter may drive six taps at up to 60 um, and release 1.1 has one splitter at 62.1 ps for a tap 60.3 um away. With those figures the path comes to about 368 ps. With no input at any fork or hub beyond the next stage, the same path would still read 11.3 + 36.6 + 162.0 + 42.0 + 71.5 = 323.4 ps, so the line misses the budget on its wire and fan-out stages alone. The figure that decides it is the delay per um of a BUFx16f chain on M6 and M7, 0.365 to 0.381 ps/um at 80 to 100 um a stage, which puts 162 ps on the 432 um from the fork to the hub before the 113.5 ps of the splitter, tap and clone below it.
 
-A wire of lower resistance is the lever that this budget leaves. M6 and M7 take only the minimum width of 0.032 um or a width of 0.16 um or more, by the kit's width table, and 0.16 um clock wires have not been routed or extracted in this flow.
+A wire of lower resistance is the lever that this budget leaves. M6 and M7 take only the minimum width of 0.032 um or a width of 0.16 um or more, by the kit's width table. Three chains of six SLVT BUFx16f stages, driven from the root's net and run along the north and east edges, were routed into release 1.1's routed database with no marker and extracted (run wire-01, ``scripts/wire_probe.tcl``).
+
+.. list-table:: Chain stages at SS, stages 4 to 6 of each chain
+   :header-rows: 1
+
+   * - wire
+     - stage length
+     - stage delay
+     - per micrometre
+   * - minimum width
+     - 93.6 um
+     - 29.3 to 29.5 ps
+     - 0.313 to 0.315 ps/um
+   * - 0.16 um, 0.064 um spacing
+     - 93.6 um
+     - 29.3 to 30.2 ps
+     - 0.313 to 0.322 ps/um
+   * - 0.16 um, 0.064 um spacing
+     - 112.0 to 112.3 um
+     - 32.7 to 33.1 ps
+     - 0.291 to 0.295 ps/um
+
+At the same stage length the wide wire gains nothing, because its added capacitance loads the driver as much as its lower resistance saves. It allows longer stages, about 7% faster per micrometre at 112 um. Applied to the 432 um of the line, that is about 11 ps, which brings the budget at mean stage delays to the gate and leaves the latest-line estimate over it. The probe's minimum-width chain reads 0.313 ps/um against 0.365 to 0.381 ps/um for the tree's chains, a difference that has not been explained, and its layer report came out empty, so the layers of the probe's wires are not checked.
 
 Power grid
 ~~~~~~~~~~
@@ -556,7 +578,7 @@ The grid has M1 and M2 rails under the standard-cell rows and an M9 mesh over th
 Routing and ECO
 ~~~~~~~~~~~~~~~
 
-Signals route on M2 to M7 and the clock tree above the leaves on M6 and M7. The routing stage must end with no marker. Where the detailed route leaves a marker against a shape of the grid, the shape is kept out by the layer's spacing and the marker's signal nets are routed again, because a route of such a net alone puts its via back in the same place. In run clock-06 this was the access via of a scan-enable net on a flop's M2 strap, 14 nm above the M3 landing of a VSS stack where M3 needs 18 nm. In the closing run signoff-12 that second route, in the same session as the first, kept the via and left two markers, where a fresh session had cleared it, so this step is not yet effective.
+Signals route on M2 to M7 and the clock tree above the leaves on M6 and M7. The routing stage must end with no marker. Where the detailed route leaves a marker against a shape of the grid, the shape is kept out by the layer's spacing and the marker's signal nets are routed again, because a route of such a net alone puts its via back in the same place. In run clock-06 this was the access via of a scan-enable net on a flop's M2 strap, 14 nm above the M3 landing of a VSS stack where M3 needs 18 nm. The second route runs in a session of its own on the saved database (``flow/route_fill.tcl``), which also fills the rows. Run in the same session as the first, as in the closing run signoff-12, it kept the via and left two markers. In a session of its own on the same database it ended with no marker after five passes (run signoff-13).
 
 The ECO stage and its hold pass keep the wires of every net that they do not change and route the changed nets incrementally, so that the clock balance measured on the extraction holds after the route. A kept net also loses its wire when it meets a pin in a gcell that holds none of the pin's access points. The detailed router works in windows of seven gcells, which its second and third passes shift by two and five gcells. These offsets are taken from where both stops occurred and not from the router's source. The routing stage can leave a pin's wire in two parts that meet on a window edge, with the pin's access points on one side and only the pin's end on the other. When a pass of the incremental route rips that net up in the window that holds the end, it finds no access point there and stops with DRT-1231 ("pin does not have access point"). Runs clock-05 and clock-06 stopped so at the scan inputs of bank flops whose M2 straps end 2 nm past a third-pass window edge. On run clock-06's database 24 such nets were found, all on the scan-input and scan-enable straps of SDFHx1 flops, and with them rerouted the route passed without DRT-1231 (run eco-07). When the incremental route still stops, it is resumed in a fresh session on the nets of its markers (``flow/eco_resume.tcl``), and a route of every signal net is the last fallback.
 

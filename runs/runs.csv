@@ -45,3 +45,5 @@ clock-07,b74f1dd,budget,,,,,,,,sixth clock tree attempt (lines of fan-out-1 BUFx
 eco-07,6e717c0,eco,,,,,1,,,cause of DRT-1231 on run clock-06's databases: kept wires meeting a pin's end across a third-pass window edge away from its access points (24 nets in clock-06 and 23 in clock-05 with both stopped pins among them); with them rerouted the ECO route from clock-06's eco_global_route.odb passed without DRT-1231 (markers 3192/210/166/9/5/5 then 1 for 18 passes) and kept the routing stage's M3 marker (VSS stack against net7131's via 14 nm away); routing-stage fix (grid shape kept out and the marker's nets routed again) cleared it in a local check (8/2/2/2/0); fixes in 6e717c0
 signoff-11,b74f1dd,eco,,,,0,1,,,closing run of the fifth tree from a fresh clone and an empty build folder (04:03 to 06:34, 12 threads on 11 cores): repeated clock-06's trial exactly (tree 354.7/361.1 ps; routing overflow 0 and one M3 marker; ECO 2386 nets rerouted then DRT-1231 at the same pin after 3182/209 markers); stopped once the causes were found; restarted with the fixes as signoff-12
 signoff-12,6e717c0,eco,,,,0,2,,,closing run of the fifth tree with the eco-07 fixes (06:34 to 09:32; front end and tree taken from signoff-11): routing stage ended with the M3 marker and its second route in the same session left 2 markers on net7131 against the VSS stack; ECO balance 362.0/41.6 ps SS; incremental route with 25 off-access nets rerouted passed without DRT-1231 and settled at 1 marker (the M3 one); stopped in the resume at the end of the session
+wire-01,70850ee,probe,,,,,0,,,three chains of SLVT BUFx16f on the clock layers routed into release 1.1's database (0 markers) and extracted by scripts/wire_probe.tcl: stages 4 to 6 at SS 0.313 to 0.315 ps/um at minimum width and 94 um; 0.313 to 0.322 ps/um at 0.16 um width and 94 um; 0.291 to 0.295 ps/um at 0.16 um and 112 um; about 11 ps on the sixth tree's 432 um line, not enough for its gate; layer report of the probe wires came out empty (unchecked)
+signoff-13,70850ee,signoff,19.4,0.0,8.8,0,0,,70381,closing run of the fifth tree with both routing fixes (ECO from 14:29; marker route run alone at three threads on clock-06's route.odb: markers 8/2/2/2/0; front end and tree from signoff-11): ECO balance 362.0/41.6 ps SS; incremental route 3182/207/164/7/4/4/0 with no DRT-1231 and no fallback; hold pass 24/2/1/0; flow setup +19.4 ps SS and hold +8.8 ps FF (func) +9.6 ps (shift); own clock check 364.5/36.2 ps SS and 273.5/48.2 ps FF; sign-off stopped unfinished at the end of the session after 16 of its checks had passed (routing, slack, electrical, clocks, ir not reached)
