@@ -316,7 +316,7 @@ The feeds of the fourth tree are planned a second time on the tree's own global 
      - A long-fed tap parts from its neighbours near the root, so paths between it and branch-fed taps have about twice the clock that is not common to both, and the 5% derates and the different FF scaling of wire and buffers act on it, which costs hold at FF.
      - high
      - Hold is repaired at FF in both modes with its margin in the tree, routing and ECO stages. The cost is counted in hold buffers.
-     - run clock-06: 4,822 hold buffers at the tree stage against 4,588, and 284 and 710 in the ECO stage's shift and functional passes against 248 and 400 for the fourth tree; hold at FF after the ECO stage is not yet measured
+     - run clock-06: 4,822 hold buffers at the tree stage against 4,588, and 284 and 710 in the ECO stage's shift and functional passes against 248 and 400 for the fourth tree; release 1.2: 994 hold buffers in the ECO stage and 5 in its hold pass; hold at FF +8.8 ps in both modes by sign-off, against +11.6 ps and +13.5 ps in release 1.1
    * - C32
      - Repeaters of the long feeds crowd the pin channels and row gaps, and long feeds on M6, which the extraction reads about 12% slower than the estimate, move the latest taps after routing, so that the ECO stage retrims most taps.
      - medium
@@ -326,7 +326,7 @@ The feeds of the fourth tree are planned a second time on the tree's own global 
      - The limit of 200 um of direct wire a node, not restated for one feed, would let one direct feed reach 117 ps of transition at the tap.
      - medium
      - The 60 um limit on one direct feed binds the second plan as the first; a splitter carries at most 200 um of direct wire in all.
-     - the clock-pin slew and electrical items of sign-off in the next whole run
+     - release 1.2: sign-off's clock-pin slew 49.9 ps at TT (limit 60) and electrical item pass at every corner
    * - C34
      - The greedy assignment is not monotone in the bound, so bisection can stop at a bound that depends on the interval, and a small change of placement can move a far tap between a long feed and a branch node.
      - medium
@@ -336,7 +336,7 @@ The feeds of the fourth tree are planned a second time on the tree's own global 
      - Long feeds and idle branch stages add clock power.
      - low
      - Stages that feed no tap are taken out after the second plan. The tree's power on the workload is counted in the run record.
-     - delay stages at the tree stage: 465 against 713 (run clock-06); the clock power on the workload waits for a whole run
+     - delay stages at the tree stage: 465 against 713 (run clock-06); in release 1.2, 643 delay stages after the ECO stage's balance, 2.71 mW of the tree's 12.26 mW on the workload at TT, against 771 and 3.21 mW of 13.51 mW in release 1.1 (``scripts/clock_power.py``)
    * - C36
      - The lines' budget priced each input at the end of the root's wire and of a line's last wire at the driver's Liberty slope alone (0.8 ps), leaving out the wire's resistance, and took the root at 38.0 ps with eight inputs at its end, where release 1.1's own stages show about 1.4 ps an input and 43 to 50 ps for such a root.
      - high

@@ -473,7 +473,7 @@ The budget follows the path to the latest registers, those of rb7 below the last
      - 32.0 ps
      - 372.7 ps
 
-The budget does not close. The path has nine buffers, and the tree cannot reach 530 um and fan out to 13,300 sinks with fewer: six stages cover the distance at no more than 100 um each, and the splitter, tap and leaf give a fan-out of 6, 12 and 10 to 20. The inputs along the trunk wires (the next stage, the branch stages and the splitters) raise the trunk stages to 41 to 52 ps, where a stage that drives only its wire and the next stage costs 29 to 35 ps. With the feeds planned a second time on measured arrivals, the fifth tree reads 362.0 ps and 41.6 ps at SS after the ECO stage's balance on its routing trial (run clock-06), and release 1.1's tree reads 369.3 ps and 34.0 ps. The earlier attempts are recorded in the run records.
+The budget does not close. The path has nine buffers, and the tree cannot reach 530 um and fan out to 13,300 sinks with fewer: six stages cover the distance at no more than 100 um each, and the splitter, tap and leaf give a fan-out of 6, 12 and 10 to 20. The inputs along the trunk wires (the next stage, the branch stages and the splitters) raise the trunk stages to 41 to 52 ps, where a stage that drives only its wire and the next stage costs 29 to 35 ps. With the feeds planned a second time on measured arrivals, the fifth tree reads 362.0 ps and 41.6 ps at SS after the ECO stage's balance on its routing trial (run clock-06), and 364.5 ps and 36.2 ps on the final extraction of release 1.2, against 369.3 ps and 34.0 ps for release 1.1's tree. The earlier attempts are recorded in the run records.
 
 Lines from the root
 ^^^^^^^^^^^^^^^^^^^
@@ -578,9 +578,9 @@ The grid has M1 and M2 rails under the standard-cell rows and an M9 mesh over th
 Routing and ECO
 ~~~~~~~~~~~~~~~
 
-Signals route on M2 to M7 and the clock tree above the leaves on M6 and M7. The routing stage must end with no marker. Where the detailed route leaves a marker against a shape of the grid, the shape is kept out by the layer's spacing and the marker's signal nets are routed again, because a route of such a net alone puts its via back in the same place. In run clock-06 this was the access via of a scan-enable net on a flop's M2 strap, 14 nm above the M3 landing of a VSS stack where M3 needs 18 nm. The second route runs in a session of its own on the saved database (``flow/route_fill.tcl``), which also fills the rows. Run in the same session as the first, as in the closing run signoff-12, it kept the via and left two markers. In a session of its own on the same database it ended with no marker after five passes (run signoff-13).
+Signals route on M2 to M7 and the clock tree above the leaves on M6 and M7. The routing stage must end with no marker. Where the detailed route leaves a marker against a shape of the grid, the shape is kept out by the layer's spacing and the marker's signal nets are routed again, because a route of such a net alone puts its via back in the same place. In run clock-06 this was the access via of a scan-enable net on a flop's M2 strap, 14 nm above the M3 landing of a VSS stack where M3 needs 18 nm. The second route runs in a session of its own on the saved database (``flow/route_fill.tcl``), which also fills the rows. Run in the same session as the first, as in the closing run signoff-12, it kept the via and left two markers. In a session of its own on the same database it ended with no marker after five passes, at three threads in run signoff-13 and at twelve in the whole run of release 1.2, which wrote the same database.
 
-The ECO stage and its hold pass keep the wires of every net that they do not change and route the changed nets incrementally, so that the clock balance measured on the extraction holds after the route. A kept net also loses its wire when it meets a pin in a gcell that holds none of the pin's access points. The detailed router works in windows of seven gcells, which its second and third passes shift by two and five gcells. These offsets are taken from where both stops occurred and not from the router's source. The routing stage can leave a pin's wire in two parts that meet on a window edge, with the pin's access points on one side and only the pin's end on the other. When a pass of the incremental route rips that net up in the window that holds the end, it finds no access point there and stops with DRT-1231 ("pin does not have access point"). Runs clock-05 and clock-06 stopped so at the scan inputs of bank flops whose M2 straps end 2 nm past a third-pass window edge. On run clock-06's database 24 such nets were found, all on the scan-input and scan-enable straps of SDFHx1 flops, and with them rerouted the route passed without DRT-1231 (run eco-07). When the incremental route still stops, it is resumed in a fresh session on the nets of its markers (``flow/eco_resume.tcl``), and a route of every signal net is the last fallback.
+The ECO stage and its hold pass keep the wires of every net that they do not change and route the changed nets incrementally, so that the clock balance measured on the extraction holds after the route. A kept net also loses its wire when it meets a pin in a gcell that holds none of the pin's access points. The detailed router works in windows of seven gcells, which its second and third passes shift by two and five gcells. These offsets are taken from where both stops occurred and not from the router's source. The routing stage can leave a pin's wire in two parts that meet on a window edge, with the pin's access points on one side and only the pin's end on the other. When a pass of the incremental route rips that net up in the window that holds the end, it finds no access point there and stops with DRT-1231 ("pin does not have access point"). Runs clock-05 and clock-06 stopped so at the scan inputs of bank flops whose M2 straps end 2 nm past a third-pass window edge. On run clock-06's database 24 such nets were found, all on the scan-input and scan-enable straps of SDFHx1 flops, and with them rerouted the route passed without DRT-1231 (run eco-07); in release 1.2 the ECO stage rerouted 25 such nets and its hold pass 9, and both routes converged to no marker on their own. When the incremental route still stops, it is resumed in a fresh session on the nets of its markers (``flow/eco_resume.tcl``), and a route of every signal net is the last fallback.
 
 Verification
 ------------

@@ -34,16 +34,17 @@ signoff-09,c648e25+fd6a42a,signoff,26.1,0.0,0.3,0,0,11023,68429,closing make sig
 hold-01,0f38222,eco,19.5,0.0,8.4,0,0,,,hold pass after the ECO reroute tried on signoff-09 ECO database (3 threads): extraction of the rerouted wires; hold repair to 8 ps in shift then func mode: 5 buffers; 9 nets rerouted incrementally; detailed route 43/1/1/0 markers in 41 min; hold at FF +0.3 -> +8.4 ps func and 3.6 -> at least 10 ps shift on the finishing extraction; setup unchanged
 release-1.0,e85fff3,signoff,26.1,0.0,0.3,0,0,11023,68429,release 1.0: make signoff from a clean checkout and an empty build folder at e85fff3 (02:04 to 07:06; databases through routing identical to signoff-09; ECO DEF identical) then signoff run --release on the same build (05:20 to 07:16): SIGNOFF PASS 28 passed in make signoff and SIGNOFF PASS 29 passed (record 18 of 18) in the release run; make signoff open on clock-report 368.1/44.4 ps SS (265.0/51.2 FF); hold +0.3 ps FF
 eco-05,ec5370c,eco,16.7,0.0,9.1,0,0,,,incremental ECO reroute trial on release-1.0 final.odb (4 threads): only nets the balance and repair changed lose their wires: 1918 of 71918 signal nets (71 clock nets of 1593); markers 4063/274/161/8/3/3/0; no DRT-1231; stage 57 min; clock-report 366.7/43.2 ps SS (259.9/45.8 FF); hold pass 4 buffers to +9.1 ps FF func and +10.7 ps shift; kept clock paths within 0.05 ps of the extraction
-clock-05,2e1c22c+15ca750,eco,7.1,0.0,11.6,0,0,,,fourth clock tree: trunk stages drive only their wire; feeds through splitters on the trunk wire; taps of at most 12 leaves; SRAM pins on own taps; tree above the leaves on M6 and M7 by the clock layer range; SLVT/LVT chains; tree stage 346.4 to 379.1 ps SS; global route 389.4/40.6 ps SS against 441.2/55.8 for the release 1.0 tree; routing trial of trial 13 (8 threads): 0 markers; routed 381.8/65.6 ps SS; ECO trim of 121 taps; incremental route stopped on DRT-1231 then stalled at 150 markers in the same session; fresh-session full reroute to 0 markers; clock-report 369.9/35.7 ps SS (275.3/49.1 FF); hold pass +11.6 ps FF; 19 clone SE pins over the 320 ps slew limit (347.9 ps) on one 44-load scan-enable net, not split by the hold pass's slew repair; 1352 tree buffers against 920
+clock-05,2e1c22c+15ca750,eco,7.1,0.0,11.6,0,0,,,"fourth clock tree: trunk stages drive only their wire; feeds through splitters on the trunk wire; taps of at most 12 leaves; SRAM pins on own taps; tree above the leaves on M6 and M7 by the clock layer range; SLVT/LVT chains; tree stage 346.4 to 379.1 ps SS; global route 389.4/40.6 ps SS against 441.2/55.8 for the release 1.0 tree; routing trial of trial 13 (8 threads): 0 markers; routed 381.8/65.6 ps SS; ECO trim of 121 taps; incremental route stopped on DRT-1231 then stalled at 150 markers in the same session; fresh-session full reroute to 0 markers; clock-report 369.9/35.7 ps SS (275.3/49.1 FF); hold pass +11.6 ps FF; 19 clone SE pins over the 320 ps slew limit (347.9 ps) on one 44-load scan-enable net, not split by the hold pass's slew repair; 1352 tree buffers against 920"
 hold-02,cb0da72,eco,7.1,0.0,11.6,0,0,,,load split in the hold pass tried on clock-05's ECO database (12 threads): 19 clone SE pins over 320 ps (347.9 ps) on one 44-load scan-enable net; the net split into two 22-load halves by a second BUFx16f_R; 4 cells; 9 nets rerouted; markers 76/7/2/0; finishing extraction: no slew cap or fanout violator; setup +7.1 ps SS; hold +11.6 ps FF
 scan-shift-02,1696b41,scan,,,,,,,,scan-shift check with a 100 ps clock-to-output delay in the flop models: on signoff-10's build chain 3 had failed from position 95 (clock through 16 cells against 10 for the flop before it) in the zero-delay simulation; with the delay 17 chains of 13306 flops pass; swapped flops still fail
-eco-06,c191ee1,eco,10.0,0.0,12.8,0,0,,,resume of clock-05's stalled incremental ECO route in a fresh session (3 threads): 150 markers and 1 pin without access; 154 nets rerouted (9 clock nets); markers 1020/83/52/11/11/0; no antenna violation; clock-report 370.6/34.1 ps SS (276.0/49.9 FF) against the balance's 370.5/35.0; hold pass (rerun alone at 12 threads after an out-of-memory stop beside signoff-10): load split of one net; finishing extraction setup +10.0 ps SS, hold +12.8 ps FF, no slew or cap violator
+eco-06,c191ee1,eco,10.0,0.0,12.8,0,0,,,"resume of clock-05's stalled incremental ECO route in a fresh session (3 threads): 150 markers and 1 pin without access; 154 nets rerouted (9 clock nets); markers 1020/83/52/11/11/0; no antenna violation; clock-report 370.6/34.1 ps SS (276.0/49.9 FF) against the balance's 370.5/35.0; hold pass (rerun alone at 12 threads after an out-of-memory stop beside signoff-10): load split of one net; finishing extraction setup +10.0 ps SS, hold +12.8 ps FF, no slew or cap violator"
 signoff-10,cb0da72,signoff,29.2,0.0,11.6,0,0,11202.8,70205,closing run from a fresh clone and an empty build folder at cb0da72 (17:40 to 20:57; backend 1 h 56 min): fourth tree; ECO balance 110 taps trimmed; incremental ECO reroute of 1613 nets (246 clock nets) to 0 markers in 7 passes without DRT-1231; hold pass +11.6 ps FF; SIGNOFF PASS 28 passed in make signoff and SIGNOFF PASS 29 passed (record 18 of 18) in the release run; make signoff fail on scan-shift (zero-delay simulation race of the check; fixed in 1696b41 and passing on this build); clock-report open 369.3/34.0 ps SS (274.4/48.5 FF); not a release
-clock-06,20a9a02,cts,-3.8,-6.4,-8.6,0,,,,fifth clock tree attempt on signoff-10 scan.odb (3 threads): what sets the ECO target (taps 119 and 40; loaded stages 42 to 52 ps against the model 31 to 34); 12 tree-stage trials; kept: feeds planned a second time on measured node arrivals and tap own delays as the least bound under the node limits; tree stage 354.7 ps before balancing and 361.1 ps after trim (379.1 for the fourth tree); 465 delay stages (713); 4822 hold buffers (4588); routing-stage global route overflow 0; clock-report on the guides 363.6/35.1 ps SS (389.4/40.6 fourth tree); latest tap without chain 361.7 ps (377.7); routing trial (12 threads): routing stage ended with 1 M3 spacing marker; routed latest tap without chain 361.6 ps (364.1 fourth tree); ECO balance 362.0/41.6 ps SS (369.3/34.7); ECO hold buffers 284+710 (248+400); ECO reroute, hold pass and clock-report on the rerouted database not measured; WNS/TNS/hold columns are the global route before repair
+clock-06,20a9a02,cts,-3.8,-6.4,-8.6,0,,,,"fifth clock tree attempt on signoff-10 scan.odb (3 threads): what sets the ECO target (taps 119 and 40; loaded stages 42 to 52 ps against the model 31 to 34); 12 tree-stage trials; kept: feeds planned a second time on measured node arrivals and tap own delays as the least bound under the node limits; tree stage 354.7 ps before balancing and 361.1 ps after trim (379.1 for the fourth tree); 465 delay stages (713); 4822 hold buffers (4588); routing-stage global route overflow 0; clock-report on the guides 363.6/35.1 ps SS (389.4/40.6 fourth tree); latest tap without chain 361.7 ps (377.7); routing trial (12 threads): routing stage ended with 1 M3 spacing marker; routed latest tap without chain 361.6 ps (364.1 fourth tree); ECO balance 362.0/41.6 ps SS (369.3/34.7); ECO hold buffers 284+710 (248+400); ECO reroute, hold pass and clock-report on the rerouted database not measured; WNS/TNS/hold columns are the global route before repair"
 release-1.1,36efc58,signoff,29.2,0.0,11.6,0,0,11202.8,70205,release 1.1: make signoff from a fresh clone and an empty build folder at 36efc58 (21:50 to 01:41; backend 1 h 56 min) and signoff run --release on the same build on cores 12-14 (00:11 to 01:55); build byte for byte that of signoff-10 through routing and equal in the final netlist SPEF body and stage reports; SIGNOFF PASS 28 passed in make signoff and SIGNOFF PASS 29 passed (record 18 of 18) in the release run; make signoff open on clock-report only (369.3/34.0 ps SS); scan-shift pass; hold +11.6 ps FF func and +13.5 ps shift; latency 4 cycles all banks; tagged release-1.1
 clock-07,b74f1dd,budget,,,,,,,,sixth clock tree attempt (lines of fan-out-1 BUFx16f stages from the end of the root's wire to hubs at the far taps): stage delays measured by scripts/chain_delay.tcl on release 1.1's extraction (chain stages 32.4 ps at 80 to 90 um and 34.8 ps at 90 to 100 um; loaded trunk stages 36.6 to 54.3 ps); budget after a fresh review (cases C36 to C40) 336.6 ps at SS at mean stage delays to the east end of the lower row gap against a gate of 325 ps; stopped at the first gate; no tree built
 eco-07,6e717c0,eco,,,,,1,,,cause of DRT-1231 on run clock-06's databases: kept wires meeting a pin's end across a third-pass window edge away from its access points (24 nets in clock-06 and 23 in clock-05 with both stopped pins among them); with them rerouted the ECO route from clock-06's eco_global_route.odb passed without DRT-1231 (markers 3192/210/166/9/5/5 then 1 for 18 passes) and kept the routing stage's M3 marker (VSS stack against net7131's via 14 nm away); routing-stage fix (grid shape kept out and the marker's nets routed again) cleared it in a local check (8/2/2/2/0); fixes in 6e717c0
-signoff-11,b74f1dd,eco,,,,0,1,,,closing run of the fifth tree from a fresh clone and an empty build folder (04:03 to 06:34, 12 threads on 11 cores): repeated clock-06's trial exactly (tree 354.7/361.1 ps; routing overflow 0 and one M3 marker; ECO 2386 nets rerouted then DRT-1231 at the same pin after 3182/209 markers); stopped once the causes were found; restarted with the fixes as signoff-12
+signoff-11,b74f1dd,eco,,,,0,1,,,"closing run of the fifth tree from a fresh clone and an empty build folder (04:03 to 06:34, 12 threads on 11 cores): repeated clock-06's trial exactly (tree 354.7/361.1 ps; routing overflow 0 and one M3 marker; ECO 2386 nets rerouted then DRT-1231 at the same pin after 3182/209 markers); stopped once the causes were found; restarted with the fixes as signoff-12"
 signoff-12,6e717c0,eco,,,,0,2,,,closing run of the fifth tree with the eco-07 fixes (06:34 to 09:32; front end and tree taken from signoff-11): routing stage ended with the M3 marker and its second route in the same session left 2 markers on net7131 against the VSS stack; ECO balance 362.0/41.6 ps SS; incremental route with 25 off-access nets rerouted passed without DRT-1231 and settled at 1 marker (the M3 one); stopped in the resume at the end of the session
-wire-01,70850ee,probe,,,,,0,,,three chains of SLVT BUFx16f on the clock layers routed into release 1.1's database (0 markers) and extracted by scripts/wire_probe.tcl: stages 4 to 6 at SS 0.313 to 0.315 ps/um at minimum width and 94 um; 0.313 to 0.322 ps/um at 0.16 um width and 94 um; 0.291 to 0.295 ps/um at 0.16 um and 112 um; about 11 ps on the sixth tree's 432 um line, not enough for its gate; layer report of the probe wires came out empty (unchecked)
-signoff-13,70850ee,signoff,19.4,0.0,8.8,0,0,,70381,closing run of the fifth tree with both routing fixes (ECO from 14:29; marker route run alone at three threads on clock-06's route.odb: markers 8/2/2/2/0; front end and tree from signoff-11): ECO balance 362.0/41.6 ps SS; incremental route 3182/207/164/7/4/4/0 with no DRT-1231 and no fallback; hold pass 24/2/1/0; flow setup +19.4 ps SS and hold +8.8 ps FF (func) +9.6 ps (shift); own clock check 364.5/36.2 ps SS and 273.5/48.2 ps FF; sign-off stopped unfinished at the end of the session after 16 of its checks had passed (routing, slack, electrical, clocks, ir not reached)
+wire-01,70850ee,probe,,,,,0,,,"three chains of SLVT BUFx16f on the clock layers routed into release 1.1's database (0 markers) and extracted by scripts/wire_probe.tcl: stages 4 to 6 at SS 0.313 to 0.315 ps/um at minimum width and 94 um; 0.313 to 0.322 ps/um at 0.16 um width and 94 um; 0.291 to 0.295 ps/um at 0.16 um and 112 um; about 11 ps on the sixth tree's 432 um line, not enough for its gate; layer report of the probe wires came out empty (unchecked)"
+signoff-13,70850ee,signoff,19.4,0.0,8.8,0,0,,70381,"closing run of the fifth tree with both routing fixes (ECO from 14:29; marker route run alone at three threads on clock-06's route.odb: markers 8/2/2/2/0; front end and tree from signoff-11): ECO balance 362.0/41.6 ps SS; incremental route 3182/207/164/7/4/4/0 with no DRT-1231 and no fallback; hold pass 24/2/1/0; flow setup +19.4 ps SS and hold +8.8 ps FF (func) +9.6 ps (shift); own clock check 364.5/36.2 ps SS and 273.5/48.2 ps FF; sign-off stopped unfinished at the end of the session after 16 of its checks had passed (routing, slack, electrical, clocks, ir not reached)"
+release-1.2,5d0b69d,signoff,25.4,0.0,8.8,0,0,11196.1,70381,release 1.2: make signoff from a fresh clone and an empty build folder at 5d0b69d (16:17 to 20:17; backend 2 h 14 min) and signoff run --release on the same build on cores 12-14 (18:57 to 20:37); fifth tree; routing stage's first route ends on the M3 marker as in clock-06 and its marker route at 12 threads writes final.odb byte for byte that of signoff-13 (markers 8/2/2/2/0); ECO balance 362.0/41.6 ps SS; 25 off-access nets rerouted and incremental route 3182/207/164/7/4/4/0 with no DRT-1231 and no fallback; hold pass 24/2/1/0; SIGNOFF PASS 28 passed in make signoff and SIGNOFF PASS 29 passed (record 18 of 18) in the release run; make signoff open on clock-report only (364.5/36.2 ps SS; 273.5/48.2 ps FF); hold +8.8 ps FF both modes; setup +26.6 ps SS (output +25.4 ps); latency 4 cycles all banks; tagged release-1.2
