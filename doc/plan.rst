@@ -568,7 +568,53 @@ A wire of lower resistance is the lever that this budget leaves. M6 and M7 take 
      - 32.7 to 33.1 ps
      - 0.291 to 0.295 ps/um
 
-At the same stage length the wide wire gains nothing, because its added capacitance loads the driver as much as its lower resistance saves. It allows longer stages, about 7% faster per micrometre at 112 um. Applied to the 432 um of the line, that is about 11 ps, which brings the budget at mean stage delays to the gate and leaves the latest-line estimate over it. The probe's minimum-width chain reads 0.313 ps/um against 0.365 to 0.381 ps/um for the tree's chains, a difference that has not been explained, and its layer report came out empty, so the layers of the probe's wires are not checked.
+The wide wire did not reach the extraction. The probe's wires are 0.16 um wide in its database, but the extraction gives them the resistance and capacitance of minimum-width wire (1164 ohm and 7.96 fF for 93 um of M7, against 1163 ohm and 7.91 fF at 0.032 um), so the probe compares stage lengths and not widths. The 7% per micrometre at 112 um comes from the longer stage, which spreads the buffer's own delay over more wire, and holds at minimum width as well.
+
+The probe's chains are faster than release 1.1's because they run alone. Release 1.1's chain stages are feed buffers, and the router lays feeds that leave the same part of the trunk in the same direction on adjacent M6 or M7 tracks. The 25 stages measured in run clock-07 carry 5.9 fF of coupling capacitance on average (0 to 18.4 fF, nearly all of it to other feeds), which the timing counts as capacitance to ground, so their wire reads 0.137 fF/um against 0.084 fF/um for the probe's minimum-width chain, whose stages 4 to 6 carry none. A stage gains about 1.0 ps for each fF of coupling. With the coupling of those 25 nets taken out of release 1.1's extraction and each input held at the probe's transition of 26.1 ps, the stages read 27.6 ps at 85.0 um (0.325 ps/um) and 29.0 ps at 95.4 um (0.304 ps/um), on the probe's own slope of 29.4 ps at 94.4 um and 0.19 ps for each further micrometre (run wire-02). Layers, vias, routed length, input transition, load and driver differ by under 0.5 ps a stage.
+
+A line that keeps clear of other long clock wires on M6 and M7 is therefore the lever, by a spacing rule on the line nets or by tracks set apart from the trunk and from the other lines. Without coupling a stage of 86.4 um reads 0.322 ps/um, by the probe's slope and by a fit to release 1.1's decoupled stages alike, so the five line stages take 0.322 ps/um times 432 um, 139.1 ps in place of 162.0 ps, and the budget at mean stage delays comes to 313.7 ps, 11.3 ps under the gate.
+
+.. list-table:: Line budget with lines clear of other clock wires, at mean stage delays
+   :header-rows: 1
+
+   * - stage
+     - wire driven
+     - arrival added
+     - arrival
+   * - port and input wire
+     - 6 um to the root
+     - 11.3 ps
+     - 11.3 ps
+   * - root at the pin
+     - 88 um east on M6, with trunk stage 1, its splitter and one line stage at the end
+     - 38.0 ps
+     - 49.3 ps
+   * - five line stages, clear of other clock wires
+     - 432 um, 86 um each, at 0.322 ps/um
+     - 139.1 ps
+     - 188.4 ps
+   * - slower edge from the loaded root into the first line stage
+     -
+     - 2.0 ps
+     - 190.4 ps
+   * - four line stages at the top of the spine, where the lines to the spine's hubs leave
+     -
+     - 5.6 ps
+     - 196.0 ps
+   * - three more splitters at the hub
+     -
+     - 4.2 ps
+     - 200.2 ps
+   * - splitter at the hub
+     - up to six taps within 60 um, at most 200 um of wire
+     - 42.0 ps
+     - 242.2 ps
+   * - tap buffer, clock gate clone and registers (tap 122)
+     - as placed
+     - 71.5 ps
+     - 313.7 ps
+
+Without coupling the stages spread from 25.7 to 31.1 ps, and the latest of six lines drawn from them reads about 142 ps. With the slowest hub splitter of release 1.1 (62.1 ps) the path then comes to about 337 ps, under the limit and over the gate. No line net with a spacing rule has been routed in this flow, and in run wire-01 one net with a non-default rule was routed on M2 for 92 um, outside the clock layer range.
 
 Power grid
 ~~~~~~~~~~

@@ -85,6 +85,7 @@ foreach net [$block getNets] {
     incr unrouted
     continue
   }
+  # a path goes on from its via on the via's other layer, so a via does not start the wire afresh
   set lengths {}
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -99,8 +100,6 @@ foreach net [$block getNets] {
           [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
       }
       set previous $point
-    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
-      set previous {}
     }
   }
   dict for {layer length} $lengths {

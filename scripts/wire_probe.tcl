@@ -105,7 +105,9 @@ proc arrival {name} {
 }
 
 # stage delays and the wire of each stage by layer
+source [file join [file dirname [info script]] net_layers.tcl]
 set report [open $out_dir/probe.txt w]
+set failed 0
 foreach line $lines {
   lassign $line name chain
   set previous {}
@@ -129,34 +131,15 @@ foreach line $lines {
   puts $report [format "%-10s total %6.1f um  %6.1f ps  %.3f ps/um" $name $total_length $total_delay \
     [expr {$total_delay / $total_length}]]
   foreach inst [lrange $chain 0 end-1] {
-    set net [[$inst findITerm Y] getNet]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      puts $report "  [$net getName] has no wire"
-      continue
+    lassign [net_layer_line [[$inst findITerm Y] getNet]] passed text
+    puts $report $text
+    if {!$passed} {
+      incr failed
     }
-    set lengths {}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set previous_point {}
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION ||
-          $opcode == $odb::dbWireDecoder_SHORT} {
-        set previous_point {}
-      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-        set point [$decoder getPoint]
-        if {[llength $previous_point]} {
-          dict incr lengths [[$decoder getLayer] getName] [expr {abs([lindex $point 0] - [lindex $previous_point 0]) +
-            abs([lindex $point 1] - [lindex $previous_point 1])}]
-        }
-        set previous_point $point
-      } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
-        set previous_point {}
-      }
-    }
-    set rule [$net getNonDefaultRule]
-    puts $report "  [$net getName] rule [expr {$rule eq "NULL" ? "none" : [$rule getName]}]\
-      [lmap {layer length} $lengths {format %s:%.1f $layer [expr {$length / double($dbu)}]}] um"
   }
 }
 close $report
+if {$failed} {
+  puts "FAIL probe nets without a wire or with under half their pin distance: $failed"
+  exit 1
+}
