@@ -81,7 +81,7 @@ workload-7-bad:
 
 # shift through every scan chain of the stitched netlist
 SCAN_DB ?= $(BUILD_BACKEND)/eco.odb
-SCAN_CHAINS ?= $(BUILD_BACKEND)/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD_BACKEND)/scan_order.txt
 SCAN_DIR = build/scan_shift
 
 $(SCAN_DIR)/netlist.v: $(SCAN_DB)

@@ -8,7 +8,7 @@ The tables below are written by ``make floorplan-note`` from the routed database
 .. image:: images/sav_floorplan.png
    :width: 600
 
-The picture shows the block as the grid stage leaves it, before placement, and is drawn from that stage's database by ``make floorplan-picture``. The flow-map strips are blue, the host banks green and the range banks orange, each labelled with its bank name, and the white bars over them are the M8 straps. The hatched frame around each bank is its keep-out, which reaches to the nearest standard-cell row, about 2 um away. The pale bands are the row gaps between the macro rows. The signal pins are drawn enlarged on the die edge, with the descriptor ports in purple on the west, the verdict ports in red on the east, the lease ports in teal and the control and management ports in olive on the south, ``core_clk`` and ``core_rst_n`` in black near the northwest corner and the scan ports in magenta at the spine on the north. The small red outline 8 um inside the east core edge, level with the verdict pins, is the region into which the placement stage moves the verdict output registers.
+The picture shows the block as the grid stage leaves it, before placement, and is drawn from that stage's database by ``make floorplan-picture``. The flow-map strips are blue, the host banks green and the range banks orange, each labelled with its bank name, and the white bars over them are the M8 straps. The hatched frame around each bank is its keep-out, which reaches to the nearest standard-cell row, about 2 um away. The pale bands are the row gaps between the macro rows. The signal pins are drawn enlarged on the die edge, with the descriptor ports in purple on the west, the verdict ports in red on the east, the lease ports in teal and the control and management ports in olive on the south, ``core_clk`` and ``core_rst_n`` in black near the northwest corner and the scan ports in magenta at the spine on the north.
 
 Banks
 -----

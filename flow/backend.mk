@@ -13,7 +13,7 @@ final: $(BUILD_BACKEND)/final.gds $(BUILD_BACKEND)/final.png
 
 # content stamps
 BACKEND_INPUTS_scan = $(BUILD)/place.hash flow/scan.tcl
-BACKEND_INPUTS_cts = $(BUILD_BACKEND)/scan.hash flow/cts.tcl constraints/func.sdc
+BACKEND_INPUTS_cts = $(BUILD_BACKEND)/scan.hash flow/cts.tcl flow/scan_order.tcl constraints/func.sdc
 BACKEND_INPUTS_route = $(BUILD_BACKEND)/cts.hash flow/route.tcl flow/route_fill.tcl constraints/func.sdc
 BACKEND_INPUTS_eco = $(BUILD_BACKEND)/route.hash flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/eco_route.tcl \
 	flow/eco_resume.tcl flow/unrouted_nets.tcl flow/hold.tcl constraints/func.sdc
@@ -149,15 +149,23 @@ view-arcs-bad: $(VIEWS)/sav_slow_nominal.lib $(BUILD_BACKEND)/final.gds scripts/
 	! CORNER=slow LIMIT_PS=10 VIEW_LATE=$< VIEW_EARLY=$< RESULT=$(VIEWS)/view_arcs_slow_nominal.txt $(STA) \
 		scripts/view_arcs.tcl > $(VIEWS)/view_arcs_slow_nominal.log 2>&1
 
-# floorplan note: bank placement, latency, clock, grid and pins measured on the routed database, and its picture
+# floorplan note: bank placement, latency, clock, grid and pins measured on the routed database, and the floorplan
+# picture drawn from the grid database before placement
 # The latency table is written even when a bank misses, so that the note shows the miss.
 FLOORPLAN_DIR = $(BUILD_BACKEND)/floorplan
 FLOORPLAN_TIMING = DB=$(BUILD_BACKEND)/eco.odb SPEF=$(BUILD_BACKEND)/final_slow.spef
 
-floorplan-note: $(BUILD_BACKEND)/final.png scripts/floorplan_note.tcl scripts/bank_latency.tcl
+.PHONY: floorplan-picture
+floorplan-picture: $(BUILD)/pdn.odb scripts/floorplan_picture.tcl scripts/floorplan_picture.py
+	@mkdir -p $(FLOORPLAN_DIR)
+	DB=$(BUILD)/pdn.odb OUT=$(FLOORPLAN_DIR)/shapes.txt $(OPENROAD) -log $(FLOORPLAN_DIR)/picture.log \
+		scripts/floorplan_picture.tcl
+	taskset -c $(CPUS) $(PYTHON_EXE) scripts/floorplan_picture.py $(FLOORPLAN_DIR)/shapes.txt \
+		doc/images/sav_floorplan.png
+
+floorplan-note: $(BUILD_BACKEND)/final.gds floorplan-picture scripts/floorplan_note.tcl scripts/bank_latency.tcl
 	@mkdir -p $(FLOORPLAN_DIR)
 	$(FLOORPLAN_TIMING) CORNER=slow OUT=$(FLOORPLAN_DIR)/latency.txt $(OPENROAD) -log $(FLOORPLAN_DIR)/latency.log \
 		scripts/bank_latency.tcl || true
 	$(FLOORPLAN_TIMING) LATENCY=$(FLOORPLAN_DIR)/latency.txt OUT=doc/floorplan_measured.inc $(OPENROAD) \
 		-log $(FLOORPLAN_DIR)/note.log scripts/floorplan_note.tcl
-	cp $(BUILD_BACKEND)/final.png doc/images/sav_floorplan.png

@@ -607,7 +607,7 @@ proc core_clock_nets {} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+      if {[regexp {^(BUF|HB)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
         set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -726,21 +726,78 @@ proc set_stages {inst_name chain} {
   }
 }
 
-# A chain of SLVT BUFx6f stages of about 14.2 ps at SS, with up to three LVT BUFx6f stages of about 17.0 ps in place
-# of SLVT ones, and an LVT tap buffer for about 5.5 ps more where that comes nearer, which sets a delay to within 3 ps
-# rather than 7. LVT slows by about 10% more than SLVT from FF to SS, so each LVT stage moves a chain by about 1 ps at
-# FF against the tree around it; RVT would move it twice as much and is left out. Returns the chain's masters and the
-# tap buffer's master.
-proc delay_chain {delay} {
-  set best [list {} BUFx16f_ASAP7_75t_SL]
-  set best_error [expr {abs($delay)}]
-  foreach {tap_master tap_delay} {BUFx16f_ASAP7_75t_SL 0.0 BUFx16f_ASAP7_75t_L 5.5} {
-    for {set lvt 0} {$lvt <= 3} {incr lvt} {
-      set slvt [expr {max(0, int(round(($delay - $tap_delay - 17.0 * $lvt) / 14.2)))}]
-      set error [expr {abs($delay - $tap_delay - 14.2 * $slvt - 17.0 * $lvt)}]
-      if {$error < $best_error - 0.5} {
-        set best_error $error
-        set best [list [concat [lrepeat $lvt BUFx6f_ASAP7_75t_L] [lrepeat $slvt BUFx6f_ASAP7_75t_SL]] $tap_master]
+# A chain of SLVT hold buffers (HB1xp67 to HB4xp67) with up to two SLVT or LVT BUFx6f stages, and an LVT tap buffer
+# for about 5.5 ps more where that comes nearer, which sets a delay to within 2 ps at the least power. A stage's delay
+# at SS depends on what it drives, the next stage or the tap buffer: measured on the tree of trial t1 at placement
+# parasitics, an HB4xp67 reads 54.5 ps into a hold buffer and 66.3 ps into the tap buffer, an SLVT BUFx6f 17.6 and
+# 19.7 ps (stage_delays, with the BUFx6f column read between the two). A BUFx6f stage draws about 4.2 uW on the
+# workload and a hold buffer 1.1 to 1.3 uW for up to four times the delay (release 1.2's power table), and the SLVT
+# hold buffers slow from FF to SS by 1.8 times against 1.6 to 1.75 for the BUFx6f chains, so the chains move with the
+# tree across the corners to within a few picoseconds. RVT would slow twice as much and is left out. The hold
+# buffers come first and a BUFx6f, where there is one, drives the tap buffer, which keeps the tap's input edge sharp.
+# A tap already made LVT keeps its LVT buffer. Returns the chain's masters and the tap buffer's master.
+set stage_delays {
+  HB4xp67_ASAP7_75t_SL {HB 54.5 B6 58.0 B16 66.3}
+  HB3xp67_ASAP7_75t_SL {HB 43.0 B6 47.0 B16 56.1}
+  HB2xp67_ASAP7_75t_SL {HB 31.0 B6 36.6 B16 43.7}
+  HB1xp67_ASAP7_75t_SL {HB 21.2 B6 25.8 B16 33.0}
+  BUFx6f_ASAP7_75t_SL  {HB 16.5 B6 17.6 B16 19.7}
+  BUFx6f_ASAP7_75t_L   {HB 21.5 B6 22.9 B16 22.5}
+}
+set stage_power {HB 1.2 BUF 4.2}
+
+# the model's delay of a chain ahead of its tap buffer
+proc chain_delay {masters tap_master} {
+  global stage_delays
+  set total [expr {[string match *_L $tap_master] ? 5.5 : 0.0}]
+  if {[llength $masters] == 0} {
+    return $total
+  }
+  set next_masters [concat [lrange $masters 1 end] [list $tap_master]]
+  foreach master $masters next $next_masters {
+    set load [expr {[string match HB* $next] ? "HB" : ([string match BUFx6f* $next] ? "B6" : "B16")}]
+    set total [expr {$total + [dict get $stage_delays $master $load]}]
+  }
+  return $total
+}
+
+proc delay_chain {delay {lvt_tap 0}} {
+  global stage_delays stage_power
+  set small [list {}]
+  foreach first [dict keys $stage_delays] {
+    if {$first eq "HB4xp67_ASAP7_75t_SL"} continue
+    lappend small [list $first]
+    foreach second [dict keys $stage_delays] {
+      if {$second eq "HB4xp67_ASAP7_75t_SL"} continue
+      lappend small [list $first $second]
+    }
+  }
+  set tap_options {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L}
+  if {$lvt_tap} {
+    set tap_options {BUFx16f_ASAP7_75t_L}
+  }
+  # within 2 ps the chain of least power wins, and beyond it the nearest
+  set best {}
+  set best_cost 1e9
+  foreach tap_master $tap_options {
+    for {set long 0} {$long <= int($delay / 54.5) + 1} {incr long} {
+      foreach rest $small {
+        set masters [concat [lrepeat $long HB4xp67_ASAP7_75t_SL] [lsort -decreasing $rest]]
+        set total [chain_delay $masters $tap_master]
+        if {$lvt_tap} {
+          # the LVT tap buffer is already in the arrival
+          set total [expr {$total - 5.5}]
+        }
+        set power 0.0
+        foreach master $masters {
+          set power [expr {$power + [dict get $stage_power [expr {[string match BUF* $master] ? "BUF" : "HB"}]]}]
+        }
+        set error [expr {abs($delay - $total)}]
+        set cost [expr {$error <= 2.0 ? $power + 0.01 * $error : 1000.0 + $error}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $masters $tap_master]
+        }
       }
     }
   }
@@ -955,14 +1012,67 @@ detailed_placement
 route_clock
 set arrivals [group_arrivals]
 set target [report_taps "before balancing" $arrivals]
-set planned {}
-foreach pass {balance trim} {
+
+# threshold voltage below the early taps
+# A tap that needs more than 15 ps of delay takes an LVT tap buffer, leaves and clock gate clones, each about 5 ps
+# slower at SS than SLVT and about a fifth lower in internal power (release 1.2: 298 SLVT leaves drew 4.1 mW and 145
+# tap buffers 2.7 mW), and its chain is then set for what is left. The latest taps keep SLVT and with it the target.
+set lvt_taps {}
+dict for {tap groups} $tap_sinks {
+  if {$target - [lindex [dict get $arrivals $tap] 0] < 15.0} continue
+  set tap_inst [$block findInst $tap]
+  foreach iterm [[[$tap_inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set leaf [$iterm getInst]
+    if {[regsub {_SL$} [[$leaf getMaster] getName] {_L} lvt_master]} {
+      $leaf swapMaster [[ord::get_db] findMaster $lvt_master]
+    }
+  }
+  $tap_inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  dict set lvt_taps $tap 1
+}
+puts "taps with LVT buffers and clones: [dict size $lvt_taps]"
+if {[dict size $lvt_taps]} {
+  route_clock
+  set arrivals [group_arrivals]
+  report_taps "after LVT" $arrivals
+}
+
+# Each tap's chain is chosen for its delay to the target on the model, and two trim passes follow on the measured
+# arrivals, each moving a tap's planned delay by half its residual. Taps on one splitter load each other, and a chain
+# of another kind can measure up to 14 ps off the model, so full steps overshoot: in trial t2 taps 340 ps early at
+# the balance went to 370 ps at the first trim and back to 343 ps at the second. The pass with the least overshoot
+# of the target, then the least spread of the taps' latest arrivals, is kept.
+proc balance_score {arrivals target} {
+  global tap_sinks
+  set latests {}
+  dict for {tap groups} $tap_sinks {
+    lappend latests [lindex [dict get $arrivals $tap] 0]
+  }
+  set latest [tcl::mathfunc::max {*}$latests]
+  return [expr {2.0 * max(0.0, $latest - $target) + $latest - [tcl::mathfunc::min {*}$latests]}]
+}
+set base $arrivals
+set chains {}
+set needs {}
+set best_score 1e9
+set best_chains {}
+foreach pass {balance trim trim} {
   set changed 0
   dict for {tap groups} $tap_sinks {
     set residual [expr {$target - [lindex [dict get $arrivals $tap] 0]}]
-    if {$pass eq "trim" && abs($residual) < 3.0} continue
-    dict set planned $tap [expr {max(0.0, ([dict exists $planned $tap] ? [dict get $planned $tap] : 0.0) + $residual)}]
-    set_stages $tap [delay_chain [dict get $planned $tap]]
+    if {$pass eq "balance"} {
+      set need [expr {max(0.0, $residual)}]
+    } elseif {abs($residual) < 3.0} {
+      continue
+    } else {
+      set need [expr {max(0.0, [dict get $needs $tap] + 0.5 * $residual)}]
+    }
+    dict set needs $tap $need
+    set chain [delay_chain $need [dict exists $lvt_taps $tap]]
+    if {[dict exists $chains $tap] && [dict get $chains $tap] eq $chain} continue
+    dict set chains $tap $chain
+    set_stages $tap $chain
     incr changed
   }
   if {$changed == 0} break
@@ -970,6 +1080,24 @@ foreach pass {balance trim} {
   route_clock
   set arrivals [group_arrivals]
   report_taps "after $pass" $arrivals
+  set score [balance_score $arrivals $target]
+  if {$score < $best_score} {
+    set best_score $score
+    set best_chains $chains
+    set best_pass $pass
+  }
+}
+if {$best_chains ne $chains} {
+  dict for {tap chain} $best_chains {
+    if {[dict get $chains $tap] ne $chain} {
+      set_stages $tap $chain
+    }
+  }
+  set chains $best_chains
+  detailed_placement
+  route_clock
+  set arrivals [group_arrivals]
+  report_taps "kept $best_pass" $arrivals
 }
 foreach entry $removed {
   lassign $entry inst net
@@ -1006,6 +1134,9 @@ dict for {tap groups} $tap_sinks {
   }
 }
 
+# scan chains in the order of the tree
+source flow/scan_order.tcl
+
 # The trunk, feeds, tap buffers and delay stages keep their size and rule through repair.
 foreach inst [$block getInsts] {
   if {[regexp {^clkbuf_(trunk|branch|split|feed|tap|delay)_} [$inst getName]]} {
@@ -1034,7 +1165,13 @@ report_clock_min_period
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 8
+# kit hold buffers for hold repair
+# The platform keeps every xp cell out of synthesis and repair to ease congestion. The RVT hold buffers are let back in
+# for hold repair only, where an HB4xp67 takes the place of two or three BUFx2 at about half the power of one. An
+# RVT HB4xp67 adds 88 to 112 ps at SS, so hold repair keeps 15 ps of setup slack, the floor that recovery may spend
+# down to, here and in the later stages.
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin 8 -setup_margin 15
 detailed_placement
 check_placement -verbose
 write_db $backend/cts.odb

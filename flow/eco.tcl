@@ -84,7 +84,8 @@ proc report_violations {label} {
 
 # Slack under the margins counts as a violation, because sign-off's extraction has read hold up to 11.5 ps worse
 # than this one (run eco-02).
-set setup_margin 10
+# setup at SS keeps the 15 ps floor and the up to 3 ps by which sign-off's extraction differs from the flow's
+set setup_margin 18
 set hold_margin 15
 proc violations {} {
   global setup_margin hold_margin
@@ -191,10 +192,11 @@ free_scan_enable
 repair_design -slew_margin 15 -cap_margin 5
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 15
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 15
 
 set changed [eco_legalize $block $old_masters]
 

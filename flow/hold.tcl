@@ -142,7 +142,7 @@ proc split_loads {block nets} {
   set count 0
   foreach net $nets {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       puts "load split: net [$net getName] has no buffer driver and is left as it is"
       continue
     }
@@ -212,10 +212,11 @@ global_route -start_incremental -allow_congestion
 puts "load split: [split_loads $block [slew_violating_nets $block]] nets"
 free_scan_enable
 repair_design -slew_margin 5 -cap_margin 5
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 15
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 15
 report_slack repaired
 set changed [eco_legalize $block $old_masters]
 

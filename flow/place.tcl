@@ -87,7 +87,9 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
+# kit hold buffers for hold repair, as in the tree stage
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin 10 -setup_margin 15
 detailed_placement
 check_placement -verbose
 write_db $build/placed.odb

@@ -276,12 +276,12 @@ table $output {tap "location (um)" "stage above" "feed buffers" "feed (um)" "del
 puts $output ".. taps end\n"
 
 # timing repair buffers
-# The buffers that the resizer adds (source type TIMING), by the name prefix that each repair gives them: input and
-# output for the port buffers of the placement stage, place, wire and load_slew for wire length, slew and fan-out
-# repair, hold for hold repair. Each is placed in one of four regions: the spine between the inner bank columns, a
-# channel between two bank columns, a row gap above or below a bank inside a column's span, or the edge channel
-# beyond the outer columns. Its loads are followed through further repair buffers to the pins that they end at, and
-# the buffer counts under the kind of pin that most of them are.
+# The buffers and kit hold buffers (HB*) that the resizer adds (source type TIMING), by the name prefix that each
+# repair gives them: input and output for the port buffers of the placement stage, place, wire and load_slew for wire
+# length, slew and fan-out repair, hold for hold repair. Each is placed in one of four regions: the spine between the
+# inner bank columns, a channel between two bank columns, a row gap above or below a bank inside a column's span, or
+# the edge channel beyond the outer columns. Its loads are followed through further repair buffers to the pins that
+# they end at, and the buffer counts under the kind of pin that most of them are.
 proc final_loads {net} {
   set found {}
   set nets [list $net]
@@ -302,7 +302,7 @@ proc final_loads {net} {
       set master [$inst getMaster]
       set name [$master getName]
       set pin [[$iterm getMTerm] getName]
-      if {[$inst getSourceType] eq "TIMING" && [string match BUF* $name]} {
+      if {[$inst getSourceType] eq "TIMING" && [regexp {^(BUF|HB)} $name]} {
         set next [[$inst findITerm Y] getNet]
         if {$next eq "NULL"} {
           lappend found "no load"
@@ -341,7 +341,7 @@ set outer_east [tcl::mathfunc::max {*}[lmap span $column_spans {lindex $span 1}]
 set repair {}
 set repair_total 0
 foreach inst [$block getInsts] {
-  if {[$inst getSourceType] ne "TIMING" || ![string match BUF* [[$inst getMaster] getName]]} continue
+  if {[$inst getSourceType] ne "TIMING" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
   # the tree builder's buffers of the mgmt_clk tree carry the same source type and are clock buffers
   if {[string match clk* [$inst getName]]} continue
   incr repair_total

@@ -15,7 +15,6 @@ layers = [
     ("straps", 0xFFFFFF, 0xFFFFFF, 2),
     ("core", 0x808080, 0x808080, 1),
     ("die", 0x000000, 0x000000, 1),
-    ("region", 0xE00000, 0xE00000, 1),
     ("desc", 0x7030A0, 0x7030A0, 0),
     ("verdict", 0xE00000, 0xE00000, 0),
     ("lease", 0x008080, 0x008080, 0),
@@ -28,7 +27,7 @@ macro_layers = {"fakeram7_2048x39": "flow map", "fakeram7_256x256": "host table"
 pin_groups = {"desc", "verdict", "lease", "control", "clock", "scan"}
 
 # fields after the kind: names, then four corners in um
-fields = {"die": 0, "core": 0, "gap": 0, "keepout": 1, "strap": 1, "region": 1, "pin": 2, "macro": 2}
+fields = {"die": 0, "core": 0, "gap": 0, "keepout": 1, "strap": 1, "pin": 2, "macro": 2}
 
 picture = db.Layout()
 picture.dbu = 0.001
@@ -106,7 +105,7 @@ while not iterator.at_end():
     properties.frame_color = frame
     properties.text_color = frame
     properties.dither_pattern = pattern
-    properties.width = 3 if name == "region" else 1
+    properties.width = 1
     view.set_layer_properties(iterator, properties)
     iterator.next()
 

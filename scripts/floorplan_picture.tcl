@@ -149,8 +149,6 @@ set groups {
   scan {scan_*}
 }
 set counts [dict map {group patterns} $groups {expr 0}]
-set verdict_low ""
-set verdict_high ""
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set pin [$bterm getName]
@@ -168,34 +166,12 @@ foreach bterm [$block getBTerms] {
   dict incr counts $found
   set box [$bterm getBBox]
   lappend shapes "pin $found $pin [microns {*}[corners $box]]"
-
-  if {$found eq "verdict" && [$bterm getIoType] eq "OUTPUT"} {
-    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$verdict_low eq "" || $middle < $verdict_low} {
-      set verdict_low $middle
-    }
-    if {$verdict_high eq "" || $middle > $verdict_high} {
-      set verdict_high $middle
-    }
-  }
 }
 dict for {group count} $counts {
   if {$count == 0} {
     fail "no pins of group $group"
   }
 }
-if {$verdict_low eq ""} {
-  fail "no verdict output pins"
-}
-
-# verdict port registers
-# Placement puts each register's origin 8 um inside the east core edge at its pin's height. The region is drawn 4 um
-# wide and reaches one row above the highest pin, about the room that the registers take once they are legalized.
-set row_height [expr {[lindex $rows 0 3] - [lindex $rows 0 1]}]
-set register_x [expr {$core_right - 8 * $dbu}]
-lappend shapes "region verdict [microns $register_x $verdict_low [expr {$register_x + 4 * $dbu}] \
-  [expr {$verdict_high + $row_height}]]"
-
 set output [open $::env(OUT) w]
 puts $output [join $shapes \n]
 close $output
