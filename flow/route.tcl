@@ -110,11 +110,6 @@ if {1e12 * [sta::worst_slack_cmd max] < $setup_margin || [hold_slack] < $hold_ma
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-  # power recovery
-  # Cells off the critical paths are sized down or take a higher threshold voltage while setup at SS keeps 25 ps on the
-  # global routes, 10 ps above the floor that recovery may spend, for the ECO stage's balance and the extraction. On
-  # release 1.2's routed database the same step saved 0.53 mW of the cells' 29.4 mW at a 15 ps margin and left 11.8 ps.
-  repair_timing -recover_power 100 -setup_margin 25
   unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
   set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin -setup_margin 15
