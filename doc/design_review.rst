@@ -362,3 +362,63 @@ The feeds of the fourth tree are planned a second time on the tree's own global 
      - low
      - Fixed before the measurement was recorded: the column gives the transition in ps (11.6 to 94.5 ps on release 1.1's extraction).
      - run clock-07
+
+Review of the recovery budget
+-----------------------------
+
+The recovery after release 1.2 was planned from the tables of run measure-01 and written into the specification (sections Pins, Balancing, Scan chains, Lines from the root, and Power and area with its recovery budget). The budget and the changed sections were reviewed from the requirements, the plan and those tables, before anything was built. Figures in the failing cases are the review's estimates from the tables and the kit's Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The hold-buffer and cell rows were costed from the tree stage alone, where hold repair fell from 4,822 buffers to 1,362 (882 with HB4xp67), but booked 6,200 buffers. The other 3,687 of release 1.2's 8,509 were laid in later stages, and the ECO balance trims most taps again after the tree stage has repaired the tap crossings. On the measured basis the count comes to about 4,569 hold buffers and 65,991 cells.
+     - high
+     - The budget books only what a trial measured, stage by stage, and the counts through the ECO stage and the hold pass are taken from the closing run.
+     - runs trial-02 and signoff-14: hold buffers 99 at placement, 250 at the tree stage and 284 on the global route; the ECO stage and the hold pass in signoff-14's record
+   * - P2
+     - The budget misses 128.0 mW by about 1.1 mW on paper (about 1.4 mW with P3) and stops there. Its reason for leaving the clock gating alone fails on its own figures: after recovery the clock tree would draw about 9.5 mW, below the registers' 9.98 mW, so the registers' clock power would then be the largest class.
+     - high
+     - The registers' clock power is costed as a measure of its own, and the power target stays open only after three attempts, each recorded with its figure (specification, section Recovery budget).
+     - runs measure-02 and trial-02 and the specification, section Recovery budget: the hold-buffer chains with LVT taps, power recovery on the global routes (0.61 mW, setup under the floor) and the costed register gating; the target stays open with the closing run's measured figure
+   * - P3
+     - A hold buffer used as a delay stage draws 1.06 to 1.28 uW on the workload, not 0.5 uW, and a BUFx6f stage 4.21 uW. The chains therefore save about 2.0 mW, not 2.2 mW.
+     - medium
+     - The Balancing section and the budget take 1.1 to 1.3 uW and 4.2 uW, and the tree stage's chain choice uses 1.2 and 4.2 uW.
+     - the specification, section Balancing; ``flow/cts.tcl``
+   * - P4
+     - Moving the verdict registers saves no cells. The 230 um to the spine stays in the design and moves onto the skid mux's data and enable nets.
+     - medium
+     - The move was tried and dropped: it moved the wire into the ``verdict_ready`` input path, and setup fell to -66.0 ps at the tree stage. Earlier fixes S4 and C26 described the registers at the east end, which the layout never had. The Pins section now says where they are and why they stay.
+     - run trial-01
+   * - P5
+     - Every hold repair may use RVT HB4xp67, which adds 88 to 112 ps at SS against 33 to 35 ps for a BUFx2, and nothing limits its setup cost. 47 of 144 taps capture paths with less than 132 ps of setup at SS.
+     - medium
+     - Every hold repair keeps 15 ps of setup slack at SS (``-setup_margin 15``), the floor that recovery may spend.
+     - ``-setup_margin 15`` in every hold repair (``flow/place.tcl``, ``flow/cts.tcl``, ``flow/route.tcl``, ``flow/eco.tcl``, ``flow/hold.tcl``); signoff-14: setup at SS +7.2 ps after the tree stage's repair and +12.5 ps after the global route's, both set by setup repair's own 0 and 10 ps margins
+   * - P6
+     - The section said that hold buffers slow from FF to SS by the same 1.8 times as BUFx6f, and LVT by 6% more than SLVT. Release 1.2's BUFx6f chains measured 1.57 to 1.75 (1.63 over all), the SLVT hold buffers 1.78 to 1.82 in Liberty, and LVT 7 to 9% more than SLVT, so a hold-buffer chain lands up to about 15 ps earlier at FF.
+     - low
+     - The Balancing section states the measured ratios. Hold between taps at FF is read again on the first routed build with the new chains.
+     - signoff-14's sign-off, hold at FF in both modes
+   * - P7
+     - A trim that counts each stage at its chain's mean delay errs by 22 to 34 ps once a chain mixes stages of 14 to 62 ps, and a hold buffer's delay depends on its load, which the fixed unit delays leave out.
+     - low
+     - The tree stage's model takes each stage's delay by what it drives, measured on trial-01's tree, and two half-step trims follow, of which the best pass is kept. The ECO stage counts each stage at its own master's delay scaled by its chain's measured ratio.
+     - runs trial-02 and signoff-14: the trims still overshoot (24.2 to 32.2 ps of spread against 21.5 ps after the balance), so the balance pass is kept; the ECO stage's trim in signoff-14's record
+   * - P8
+     - Scan chains said the hold buffers come back for hold repair only, while Balancing uses them as delay stages. Lines from the root gave M6 and M7 widths as 0.16 um or more, where the kit's width table allows only 0.032, 0.16, 0.288, 0.416 and 0.544 um.
+     - low
+     - Balancing names both uses in one place, and Lines from the root lists the allowed widths.
+     - the specification, sections Balancing and Lines from the root
+   * - P9
+     - The Pins section gave a 160 um wire from the registers to the pins, where measure-01 gives 228 to 238 um, placed the moved registers at the row gap's east end, where 8 um inside the core edge lies beyond it, and held port-register skew at SS and FF, where sign-off checks every corner.
+     - low
+     - The Pins section gives about 230 um, the strip beside the outer macro column, and every corner.
+     - the specification, section Pins

@@ -356,7 +356,11 @@ Pins
    * - ``scan_``
      - north, near the spine
 
-The verdict output registers sit at the east end of their row gap, close to the pins, on that gap's clock branch, with a pipeline register from the spine in front of them. They sit on ungated leaves, within 50 ps of the mean clock arrival at SS and FF as the sign-off clock check requires. The 500 ps output budget counts from the mean arrival, which would leave a register at the spine enough time as well; the east end keeps the 160 um wire to the pins out of the output paths.
+The verdict output registers are placed by timing-driven placement and sit in the spine, about 230 um of wire from their pins (228 to 238 um in release 1.2), with a pipeline register in front of them. They sit on ungated leaves, within 50 ps of the mean clock arrival at every corner as the sign-off clock check requires. The 500 ps output budget counts from the mean arrival, and release 1.2's worst output path kept 25.4 ps of setup at SS with 3 or 4 buffers and 243 to 326 um of wire (run measure-01).
+
+The registers are not moved to the pins. Trial t1 moved the 33 registers that drive verdict outputs, each with the buffers between it and its pin, to 8 um inside the east core edge at the height of its pin (x 382.1 um, in the strip beside the outer macro column, east of the row gap's end at 381.57 um). Setup at SS fell to -17.5 ps at placement and to -66.0 ps at the tree stage (1,631 ps of negative slack), all on the registers' D pins. Each register's D input is a skid mux whose enable comes from ``verdict_ready``, which loads 70 registers in the spine, so the input path ran 230 um west from the ``verdict_ready`` pin to that logic and 230 um back east to the moved register, within the 500 ps that the input budget leaves. Release 1.2 kept 34.5 ps on that path. The wire only changed sides, and no buffers were saved.
+
+The descriptor input registers sit 2 to 56 um from their pins with 352 ps of setup at SS, and the lease input registers 52 to 104 um from theirs. The worst lease port path, 26.6 ps at SS, runs from ``lease_data[94]`` through the learn unit's decode to ``cmd_ready`` and passes no input register, so a move would not shorten it, and neither group is moved.
 
 Clock tree
 ~~~~~~~~~~
@@ -390,7 +394,43 @@ Insertion delay is the latest rising arrival of ``core_clk`` at a sequential sin
 Balancing
 ^^^^^^^^^
 
-Taps are balanced after the tree is built, on a global route of the ``core_clk`` tree alone with the platform's layer resistance and capacitance. Each tap is brought up to the latest tap's arrival by a chain of SLVT BUFx6f delay stages of about 14.2 ps at SS in front of its buffer, in which up to three LVT BUFx6f stages of about 17.0 ps take the place of SLVT ones, so that a chain is set to within 3 ps. LVT slows by 6% more than SLVT from FF to SS, so three LVT stages move a chain by about 2 ps at FF against the tree around it. RVT would move it three times as much and is not used. One trim pass on a fresh route of the tree sets each chain again for what is left. Trunk, branch, splitter, feed, tap and delay buffers and their nets are dont_touch, so repair keeps them.
+Taps are balanced after the tree is built, on a global route of the ``core_clk`` tree alone with the platform's layer resistance and capacitance. Each tap is brought up to the latest tap's arrival by a chain of delay stages in front of its buffer. A stage is an SLVT hold buffer of the kit (HB1xp67 to HB4xp67) or an SLVT or LVT BUFx6f, and the chain of least power within 2 ps of the delay is taken, with the hold buffers first and a BUFx6f, where there is one, driving the tap buffer. A stage's delay depends on what it drives. The tree stage's model takes the figures below, measured at SS on the tree of trial t1 with placement parasitics, and the ECO stage takes the BUFx6f column. A BUFx6f stage draws about 4.2 uW on the workload and a hold buffer 1.1 to 1.3 uW, so release 1.2's 643 BUFx6f stages drew 2.71 mW (run measure-01). Release 1.2's BUFx6f chains slowed from FF to SS by 1.57 to 1.75 times (1.63 over all), and the Liberty views give 1.78 to 1.82 for the SLVT hold buffers, so a chain of hold buffers lands up to about 15 ps earlier at FF on the longest chains than a BUFx6f chain of the same delay at SS. LVT slows by 7 to 9% more than SLVT, and RVT by about twice as much, which is why RVT is not used in the tree.
+
+.. list-table:: Delay of a stage at SS in the tree stage's model
+   :header-rows: 1
+
+   * - stage
+     - into a hold buffer
+     - into a BUFx6f
+     - into the tap buffer
+   * - HB4xp67, SLVT
+     - 54.5 ps
+     - 58.0 ps
+     - 66.3 ps
+   * - HB3xp67, SLVT
+     - 43.0 ps
+     - 47.0 ps
+     - 56.1 ps
+   * - HB2xp67, SLVT
+     - 31.0 ps
+     - 36.6 ps
+     - 43.7 ps
+   * - HB1xp67, SLVT
+     - 21.2 ps
+     - 25.8 ps
+     - 33.0 ps
+   * - BUFx6f, SLVT
+     - 16.5 ps
+     - 17.6 ps
+     - 19.7 ps
+   * - BUFx6f, LVT
+     - 21.5 ps
+     - 22.9 ps
+     - 22.5 ps
+
+A tap that needs more than 15 ps of delay first takes an LVT tap buffer, LVT leaves and LVT clock gate clones, each about 5 ps slower at SS and about a fifth lower in internal power than SLVT, and its chain is then set for what is left. The latest taps keep SLVT and with it the target. Two trim passes follow, each on a fresh route of the tree, and each moves a tap's planned delay by half of what it still misses. Of the three passes, the one with the least overshoot of the target, then the least spread of the taps' latest arrivals, is kept. The trims seldom win. A tap's chain of another kind can measure up to 14 ps off the model, and taps on one splitter load each other, so a tap 10 ps early after the balance can land 20 ps late after a trim. In the closing run of release 1.3 the balance left the taps' latest arrivals 21.5 ps apart, from 339.6 to 361.1 ps against a target of 354.7 ps, the trims 26.8 and 24.2 ps with the latest tap at 367.3 and 366.4 ps, and the balance was kept. The ECO stage's balance on the extraction then trims by single stages (below). Trunk, branch, splitter, feed, tap and delay buffers and their nets are dont_touch, so repair keeps them.
+
+The platform keeps every xp cell out of synthesis and repair to ease congestion. The kit's hold buffers are let back in for two uses only, as SLVT delay stages in the tree and as RVT cells in hold repair (section Scan chains).
 
 The estimate holds on M6 and M7 and not below. A fit of the extracted capacitance and resistance of each trunk, branch, splitter and feed net to its wire length on each layer gives the values below, on the extraction of release 1.0's routed database (77 nets, most of their wire on M4 and M5) and on that of the routing trial of the fourth tree (171 nets, 98% of their wire on M6 and M7, run clock-05). On M7 the extraction is within 2% of the estimate. On M6 it reads the capacitance at 89% and the resistance at 125% of the estimate, so the wire's delay within about 12% of it. On M4 and M5 it reads the capacitance at 68% to 75% of the estimate, which is why the balance of release 1.0, made on the estimate with the trunk held on M6 and M7 by a spacing rule, no longer held once the routing stage put most of that wire on M4 and M5. The tree of the routing trial read 381.8 ps of insertion at SS on the extraction, against 381.7 ps at its tree stage.
 
@@ -418,7 +458,7 @@ The estimate holds on M6 and M7 and not below. A fit of the extracted capacitanc
      - 0.147 fF/um
      - 0.149 fF/um
 
-The ECO stage balances the taps again on the extraction of the routed wires, before its repair (``flow/clock_balance.tcl``). It takes each tap as it would arrive without its delay chain and makes the latest of these the target. A tap more than 3 ps from the target is trimmed with the fewest changes: stages laid in front of it or taken out from its side, or its buffer's threshold voltage changed, each stage counted at its chain's own measured delay. With the tree on M6 and M7 in both stages, the step trims and does not rebuild the chains.
+The ECO stage balances the taps again on the extraction of the routed wires, before its repair (``flow/clock_balance.tcl``). It takes each tap as it would arrive without its delay chain and makes the latest of these the target. A tap more than 3 ps from the target is trimmed with the fewest changes: a hold buffer and BUFx6f stages laid in front of it, stages taken out from its side, or its buffer's threshold voltage changed. Each stage is counted at its own master's delay into a BUFx6f, scaled by the ratio of its chain's measured delay to the chain's nominal one. With the tree on M6 and M7 in both stages, the step trims and does not rebuild the chains.
 
 Insertion budget
 ^^^^^^^^^^^^^^^^
@@ -546,7 +586,7 @@ An input added at the end of a stage's wire costs about 1.4 ps, the step between
 
 At mean stage delays the line misses 325 ps by 11.6 ps. Insertion is set by the latest of the lines and not by a mean, and the latest of six five-stage lines drawn from the measured stages reads about 173 ps in place of 162.0 ps. A hub splitter may drive six taps at up to 60 um, and release 1.1 has one splitter at 62.1 ps for a tap 60.3 um away. With those figures the path comes to about 368 ps. With no input at any fork or hub beyond the next stage, the same path would still read 11.3 + 36.6 + 162.0 + 42.0 + 71.5 = 323.4 ps, so the line misses the budget on its wire and fan-out stages alone. The figure that decides it is the delay per um of a BUFx16f chain on M6 and M7, 0.365 to 0.381 ps/um at 80 to 100 um a stage, which puts 162 ps on the 432 um from the fork to the hub before the 113.5 ps of the splitter, tap and clone below it.
 
-A wire of lower resistance is the lever that this budget leaves. M6 and M7 take only the minimum width of 0.032 um or a width of 0.16 um or more, by the kit's width table. Three chains of six SLVT BUFx16f stages, driven from the root's net and run along the north and east edges, were routed into release 1.1's routed database with no marker and extracted (run wire-01, ``scripts/wire_probe.tcl``).
+A wire of lower resistance is the lever that this budget leaves. M6 and M7 take only the widths of the kit's width table, 0.032, 0.16, 0.288, 0.416 and 0.544 um. Three chains of six SLVT BUFx16f stages, driven from the root's net and run along the north and east edges, were routed into release 1.1's routed database with no marker and extracted (run wire-01, ``scripts/wire_probe.tcl``).
 
 .. list-table:: Chain stages at SS, stages 4 to 6 of each chain
    :header-rows: 1
@@ -616,6 +656,41 @@ A line that keeps clear of other long clock wires on M6 and M7 is therefore the 
 
 Without coupling the stages spread from 25.7 to 31.1 ps, and the latest of six lines drawn from them reads about 142 ps. With the slowest hub splitter of release 1.1 (62.1 ps) the path then comes to about 337 ps, under the limit and over the gate. No line net with a spacing rule has been routed in this flow, and in run wire-01 one net with a non-default rule was routed on M2 for 92 um, outside the clock layer range.
 
+Scan chains
+~~~~~~~~~~~
+
+The block has 17 scan chains, each from its ``scan_in`` pin to its ``scan_out`` pin on the north edge near the spine, with a buffer at each pin. Chains 0 to 15 hold the ``core_clk`` flops, cut into 16 strips of equal count from west to east (825 or 826 flops), and chain 16 holds the 91 ``mgmt_clk`` flops. A synchronizer's first stage is always followed by its second stage, so no chain ends on a first stage.
+
+The scan stage stitches the chains by location after placement, down the west half of each strip and back up the east half. Once the taps are balanced, the tree stage stitches each core chain again in the order of the tree (``flow/scan_order.tcl``). A chain keeps its flops and visits them one tap at a time, first the taps whose flops lie mostly in the west half of the strip from north to south, then the others from south to north. Within a tap it goes leaf by leaf, from the leaf with the latest clock arrival at SS to the earliest, so that a hop inside a tap never captures later than it launches, and within a leaf in the direction of the pass.
+
+.. list-table:: Scan hops of release 1.2 in shift mode at FF (run measure-01)
+   :header-rows: 1
+
+   * - hop between flops
+     - hops
+     - hold buffers
+     - worst hold slack without them
+   * - on one leaf
+     - 5,472
+     - 148
+     - 9.7 ps
+   * - on two leaves of one tap
+     - 4,335
+     - 1,703
+     - -0.6 ps
+   * - on two taps
+     - 3,482
+     - 5,167
+     - -47.4 ps
+   * - any, capture no later than launch
+     - 1,195
+     - 10
+     - 15.1 ps
+
+A scan flop (SDFHx1, LVT) has 31 to 33 ps from clock to QN at FF and an SI hold time of -2.7 to 5.2 ps, so a hop whose capture clock is no later than its launch keeps 15 ps or more without a buffer. Stitched again on release 1.2's tree, the chains cross taps 349 times and leaves of one tap 1,397 times, with 27% more wire between flops (49,928 um against 39,445 um), and the tree stage's hold repair needs 1,362 buffers where release 1.2's needed 4,822.
+
+Hold repair in every stage may use the kit's RVT hold buffers (HB1xp67 to HB4xp67) as well as BUFx2. An HB4xp67 gives about 43 to 50 ps at FF on a scan input, three BUFx2 worth, at 1.4 times the area of one, and on release 1.2's tree in the new order the tree stage's repair took 882 of them in place of 1,362 BUFx2. The same cell adds 88 to 112 ps at SS, where a BUFx2 adds 33 to 35 ps, so each hold repair keeps 15 ps of setup slack at SS (``-setup_margin 15``), the floor that a recovery may spend down to.
+
 Power grid
 ~~~~~~~~~~
 
@@ -627,6 +702,83 @@ Routing and ECO
 Signals route on M2 to M7 and the clock tree above the leaves on M6 and M7. The routing stage must end with no marker. Where the detailed route leaves a marker against a shape of the grid, the shape is kept out by the layer's spacing and the marker's signal nets are routed again, because a route of such a net alone puts its via back in the same place. In run clock-06 this was the access via of a scan-enable net on a flop's M2 strap, 14 nm above the M3 landing of a VSS stack where M3 needs 18 nm. The second route runs in a session of its own on the saved database (``flow/route_fill.tcl``), which also fills the rows. Run in the same session as the first, as in the closing run signoff-12, it kept the via and left two markers. In a session of its own on the same database it ended with no marker after five passes, at three threads in run signoff-13 and at twelve in the whole run of release 1.2, which wrote the same database.
 
 The ECO stage and its hold pass keep the wires of every net that they do not change and route the changed nets incrementally, so that the clock balance measured on the extraction holds after the route. A kept net also loses its wire when it meets a pin in a gcell that holds none of the pin's access points. The detailed router works in windows of seven gcells, which its second and third passes shift by two and five gcells. These offsets are taken from where both stops occurred and not from the router's source. The routing stage can leave a pin's wire in two parts that meet on a window edge, with the pin's access points on one side and only the pin's end on the other. When a pass of the incremental route rips that net up in the window that holds the end, it finds no access point there and stops with DRT-1231 ("pin does not have access point"). Runs clock-05 and clock-06 stopped so at the scan inputs of bank flops whose M2 straps end 2 nm past a third-pass window edge. On run clock-06's database 24 such nets were found, all on the scan-input and scan-enable straps of SDFHx1 flops, and with them rerouted the route passed without DRT-1231 (run eco-07); in release 1.2 the ECO stage rerouted 25 such nets and its hold pass 9, and both routes converged to no marker on their own. When the incremental route still stops, it is resumed in a fresh session on the nets of its markers (``flow/eco_resume.tcl``), and a route of every signal net is the last fallback.
+
+Power and area
+~~~~~~~~~~~~~~
+
+Sign-off's power is that of the workload run at TT on the final netlist with its extraction. It counts each macro at its Liberty power plus the stated power of its kind, so of release 1.2's 132.4 mW, 102.9 mW are macros (56.5 mW from their views and 46.4 mW stated) and 29.4 mW standard cells (``scripts/power_classes.py``, run measure-01). The macros' share is fixed by the workload, and the cells are what the layout can change.
+
+.. list-table:: Cell power of release 1.2 by class, workload at TT (run measure-01)
+   :header-rows: 1
+
+   * - class
+     - cells
+     - power
+   * - clock tree (trunk to leaves, delay stages and SRAM leaves)
+     - 1,255
+     - 12.27 mW, of which delay stages 2.71 mW, leaves 4.12 mW and tap buffers 2.74 mW
+   * - registers
+     - 13,306
+     - 9.98 mW
+   * - logic
+     - 37,850
+     - 2.91 mW
+   * - placement, wire and slew repair buffers
+     - 8,385
+     - 2.54 mW
+   * - clock gates
+     - 744
+     - 1.18 mW
+   * - hold buffers
+     - 8,509
+     - 0.41 mW
+   * - port buffers
+     - 332
+     - 0.13 mW
+   * - all cells
+     - 70,381
+     - 29.43 mW
+
+Recovery budget
+^^^^^^^^^^^^^^^
+
+The recovery after release 1.2 aims at 3,500 hold buffers or fewer, 65,000 routed cells or fewer and 128.0 mW or less, that is 4.4 mW less cell power, while setup keeps 15 ps at SS, hold 5 ps at FF, insertion 364.5 ps at most and the SLVT share 8.6% at most. Each measure is costed from the tables of runs measure-01 and measure-02 and from a measured trial. Only a figure measured on a build counts against a target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - basis
+     - cells
+     - power
+   * - scan chains in the order of the tree, and the kit's HB cells in hold repair (section Scan chains)
+     - 7,038 hold buffers on scan hops (run measure-01); at the tree stage of the closing run hops between taps fall from 3,482 to 349 and hold repair from 4,822 buffers to 250
+     - -4,572 at the tree stage; later stages as measured
+     - -0.2 mW (0.41 mW for 8,509 buffers)
+   * - delay stages of SLVT hold buffers (section Balancing)
+     - 643 BUFx6f stages at 4.2 uW drew 2.71 mW; a hold buffer draws 1.1 to 1.3 uW; 465 stages fall to 160 at the tree stage of the closing run
+     - -305 at the tree stage
+     - -2.0 mW
+   * - LVT tap buffers, leaves and clones below the 94 taps that need 15 ps or more
+     - leaves 2.15 mW and tap buffers 1.21 mW of internal power, clones 0.76 mW, about a fifth less in LVT, for the taps concerned
+     -
+     - -0.5 mW
+   * - size and threshold voltage recovery on the global routes, down to 25 ps of setup at SS
+     - trial-02: 20,230 cells resized in 35 minutes for 0.61 mW of estimate, and setup left at +6.4 ps at SS, under the floor; on release 1.2's routed database 0.53 mW at a 15 ps margin, with 11.8 ps left
+     - 0, not taken
+     - -0.6 mW, not taken
+   * - verdict output registers at their pins (section Pins)
+     - trial-01: setup -66.0 ps at the tree stage, wire moved into the ``verdict_ready`` input path
+     - 0, dropped
+     - 0, dropped
+   * - clock gating of idle registers in the RTL (run measure-02)
+     - 1,710 flops of the group table, the control registers and counters, and the verdict queues load on their own conditions, which are off on almost every cycle of the workload
+     - about +190 clock gate clones, fewer hold muxes
+     - -2.2 to -2.8 mW, not taken
+
+The physical measures taken sum to about 2.7 mW, to about 26.7 mW of cells and 129.6 mW, and miss the power target by about 1.6 mW on paper. On the global route of the closing run the cells read 26.87 mW by estimate against 29.22 mW for release 1.2 at the same point (run trial-02), so the measured saving is about what the budget gives. Power recovery would take another 0.6 mW but spends setup below the floor, and a second attempt at a larger margin was not made. The delay stages that remain removable within the skew limit (139 of 643 in release 1.2) would save about 0.1 mW as hold buffers and cost hold repair between taps, and are not removed. What is left is the registers' 9.98 mW, almost all of it the internal power of the scan flops at their clock pins, and the clock tree, whose leaves drive the 5,768 flops that are clocked every cycle.
+
+Gating the idle registers is the lever for both, and it is a change to the RTL, which is frozen. It is in scope for a power target only when the registers' clock power is the largest class of the power table, the physical measures cannot reach the target on paper, and the table is the change's reason. After the physical measures the clock tree comes to about 9.7 mW on paper and about 9.8 mW on the estimate of the closing run's global route (10.58 mW with the clock gates, 0.45 mW of delay stages), against 9.99 mW of registers, level with them, so the first condition is decided by the power table of the first build with them (section Power and area, table of release 1.3). The change needs the locked testbench unchanged, mutants and coverage at their bars, equivalence and the seven-cycle workload, and is not made in release 1.3, which reports its measured power as the best figure against 128.0 mW.
 
 Verification
 ------------

@@ -50,3 +50,6 @@ signoff-13,70850ee,signoff,19.4,0.0,8.8,0,0,,70381,"closing run of the fifth tre
 release-1.2,5d0b69d,signoff,25.4,0.0,8.8,0,0,11196.1,70381,release 1.2: make signoff from a fresh clone and an empty build folder at 5d0b69d (16:17 to 20:17; backend 2 h 14 min) and signoff run --release on the same build on cores 12-14 (18:57 to 20:37); fifth tree; routing stage's first route ends on the M3 marker as in clock-06 and its marker route at 12 threads writes final.odb byte for byte that of signoff-13 (markers 8/2/2/2/0); ECO balance 362.0/41.6 ps SS; 25 off-access nets rerouted and incremental route 3182/207/164/7/4/4/0 with no DRT-1231 and no fallback; hold pass 24/2/1/0; SIGNOFF PASS 28 passed in make signoff and SIGNOFF PASS 29 passed (record 18 of 18) in the release run; make signoff open on clock-report only (364.5/36.2 ps SS; 273.5/48.2 ps FF); hold +8.8 ps FF both modes; setup +26.6 ps SS (output +25.4 ps); latency 4 cycles all banks; tagged release-1.2
 wire-02,49ff7f1,probe,,,,,,,,"no routing: release 1.1's 25 chain stages of run clock-07 (eco.odb with final_slow.spef) against stages 4 to 6 of wire-01's minimum-width chain (probe.odb with probe.spef) at SS; the tree's stages carry 5.9 fF mean coupling to neighbouring feeds (0 to 18.4 fF, about 1.0 ps a fF) and the probe's none; coupling taken out and input held at the probe's 26.1 ps: 27.6 ps at 85.0 um (0.325 ps/um, was 0.381) and 29.0 ps at 95.4 um (0.304 ps/um, was 0.365) against the probe's 29.4 ps at 94.4 um; layers, vias, length, input transition, load and driver under 0.5 ps a stage; the extraction gives 0.16 um wires minimum-width R and C; line clear of other clock wires 0.322 ps/um, budget 313.7 ps at mean stage delays (not routed); probe layer report fixed (scripts/net_layers.tcl) and fails on a net without wire or under half its pin distance"
 measure-01,5d0b69d,measure,,,,,,,70381,"no build: tables of release 1.2 by scripts/power_classes.py, scan_hops.tcl, tap_stages.tcl and port_registers.tcl; cells 29.43 mW of 132.36 (macros 102.9 mW); clock tree 12.27 mW (delay stages 2.71 mW in 643 BUFx6f), registers 9.98 mW, hold buffers 0.41 mW in 8,509; 7,038 hold buffers on scan hops, 5,167 on hops between taps; 167 delay stages removable by the hold rule, 139 within 80 ps; verdict output registers 227.7 to 237.6 um from their pins"
+trial-01,de174ce,cts,-66.0,-1631.1,,,,,,"recovery trial on release 1.2 synthesis, floorplan and grid (four threads): verdict output registers moved to 8 um inside the east edge gave -17.5 ps at placement and -66.0 ps at the tree stage on their D pins through the verdict_ready input path (move dropped); scan order by tap: hops between taps 3,485 to 360; hold repair at the tree stage 832 endpoints and 870 buffers against 2,613 and 4,822; 228 delay stages of hold buffers against 465; balance spread 30.0 ps and 36.1 ps after one trim on an uncalibrated model; routing stage not run"
+trial-02,904f71c,route,6.4,0.0,15.0,0,,,,"recovery trial on release 1.2 synthesis, floorplan and grid (eight threads) with the measured stage model, two trims and power recovery on the global routes: tree stage 162 delay stages, hold repair 867 endpoints and 234 buffers, trims overshot (sinks 318.1 to 371.6 ps); global route overflow 0, setup -12.1 ps before repair and +6.4 ps after power recovery (20,230 cells resized in 35 minutes, 0.61 mW of estimate); cell power estimate 26.25 mW against 29.22 mW for release 1.2"
+measure-02,5d0b69d,measure,,,,,,,70381,"no build: registers of release 1.2 by clock gate and RTL register with the workload activity of its sign-off run (scripts/register_gating.py): 1.227 uW a flop clocked every cycle; 5,768 core flops ungated (7.96 mW); gating the group table, control registers, counters and verdict queues (1,710 flops) would save 2.2 to 2.8 mW; no RTL changed"
