@@ -422,3 +422,55 @@ The recovery after release 1.2 was planned from the tables of run measure-01 and
      - low
      - The Pins section gives about 230 um, the strip beside the outer macro column, and every corner.
      - the specification, section Pins
+
+The revised budget, with the trials' and the closing run's first figures, was reviewed once more in the same way, from the requirements, the plan, the changed sections and the run records only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P10
+     - The clock-gating condition compared the clock tree with the whole register class and called them level, though the clock tree after the physical measures (9.8 mW) lies below the register class (9.98 mW) and above the registers' clock-pin power (8.31 mW), and it left the decision to a release that the same paragraph ruled the change out of.
+     - high
+     - The condition is read as the registers' clock-pin power (run measure-02) against the clock tree, and it is not met on signoff-14's figures, so the change is not made.
+     - the specification, section Recovery budget
+   * - P11
+     - The budget missed the hold-buffer and cell targets on paper (3,937 and 65,504) without saying so.
+     - high
+     - The budget states both paper misses and what they rest on, and the closing run's measured counts stand beside them.
+     - run signoff-14: 1,619 hold buffers by the floorplan note's count
+   * - P12
+     - The delay-stage row claimed 2.0 mW where 465 BUFx6f stages give 1.95 mW before the 160 new stages' 0.45 mW, and the ECO stage still lays BUFx6f.
+     - medium
+     - The row takes 1.5 mW and names the ECO stage's stages (166 in signoff-14).
+     - the specification, section Recovery budget
+   * - P13
+     - The budget called the measured saving on the global route (2.35 mW) about what it gives (2.7 mW), and its miss of 1.6 mW was not the measured one (2.0 mW); the README gave a third figure.
+     - medium
+     - The budget and the README give the measured saving and miss.
+     - the specification, section Recovery budget; README
+   * - P14
+     - Power recovery was turned down for setup on the global route under the floor, while the configuration taken also reads under it there (+12.5 ps).
+     - medium
+     - The floor is judged at sign-off, after the ECO stage's repair to 18 ps. Recovery is turned down for leaving setup under the ECO stage's own repair margin, and for its 35 minutes a run.
+     - run signoff-14's sign-off
+   * - P15
+     - The Scan chains section gave crossing counts and hold-repair figures on release 1.2's tree that the trials measured on theirs, and its hop table left out the port row.
+     - medium
+     - The counts name the trees that they were measured on, and the port row is in the table.
+     - runs trial-02 and signoff-14
+   * - P16
+     - The closing-run balance figures in Balancing were taken for release 1.2's, and a trim was said to land 20 ps late where trial-02 measured 15 ps.
+     - low
+     - The paragraph names run signoff-14 for its figures.
+     - run signoff-14's tree stage (target 354.7 ps, latest sink 361.1 ps after the balance)
+   * - P17
+     - Balancing gave the LVT rule as more than 15 ps where the flow takes 15 ps or more, and the budget's 94 taps came from no cited run.
+     - low
+     - Both sections say 15 ps or more, and the count is signoff-14's.
+     - run signoff-14 (94 taps with LVT cells)

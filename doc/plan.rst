@@ -428,7 +428,7 @@ Taps are balanced after the tree is built, on a global route of the ``core_clk``
      - 22.9 ps
      - 22.5 ps
 
-A tap that needs more than 15 ps of delay first takes an LVT tap buffer, LVT leaves and LVT clock gate clones, each about 5 ps slower at SS and about a fifth lower in internal power than SLVT, and its chain is then set for what is left. The latest taps keep SLVT and with it the target. Two trim passes follow, each on a fresh route of the tree, and each moves a tap's planned delay by half of what it still misses. Of the three passes, the one with the least overshoot of the target, then the least spread of the taps' latest arrivals, is kept. The trims seldom win. A tap's chain of another kind can measure up to 14 ps off the model, and taps on one splitter load each other, so a tap 10 ps early after the balance can land 20 ps late after a trim. In the closing run of release 1.3 the balance left the taps' latest arrivals 21.5 ps apart, from 339.6 to 361.1 ps against a target of 354.7 ps, the trims 26.8 and 24.2 ps with the latest tap at 367.3 and 366.4 ps, and the balance was kept. The ECO stage's balance on the extraction then trims by single stages (below). Trunk, branch, splitter, feed, tap and delay buffers and their nets are dont_touch, so repair keeps them.
+A tap that needs 15 ps of delay or more first takes an LVT tap buffer, LVT leaves and LVT clock gate clones, each about 5 ps slower at SS and about a fifth lower in internal power than SLVT, and its chain is then set for what is left. The latest taps keep SLVT and with it the target. Two trim passes follow, each on a fresh route of the tree, and each moves a tap's planned delay by half of what it still misses. Of the three passes, the one with the least overshoot of the target, then the least spread of the taps' latest arrivals, is kept. The trims seldom win. A tap's chain of another kind can measure up to 14 ps off the model, and taps on one splitter load each other, so a tap 10 ps early after the balance can land 15 ps late after a trim. In run signoff-14 the balance left the taps' latest arrivals 21.5 ps apart, from 339.6 to 361.1 ps against a target of 354.7 ps, the trims 26.8 and 24.2 ps with the latest tap at 367.3 and 366.4 ps, and the balance was kept. The ECO stage's balance on the extraction then trims by single stages (below). Trunk, branch, splitter, feed, tap and delay buffers and their nets are dont_touch, so repair keeps them.
 
 The platform keeps every xp cell out of synthesis and repair to ease congestion. The kit's hold buffers are let back in for two uses only, as SLVT delay stages in the tree and as RVT cells in hold repair (section Scan chains).
 
@@ -458,7 +458,7 @@ The estimate holds on M6 and M7 and not below. A fit of the extracted capacitanc
      - 0.147 fF/um
      - 0.149 fF/um
 
-The ECO stage balances the taps again on the extraction of the routed wires, before its repair (``flow/clock_balance.tcl``). It takes each tap as it would arrive without its delay chain and makes the latest of these the target. A tap more than 3 ps from the target is trimmed with the fewest changes: a hold buffer and BUFx6f stages laid in front of it, stages taken out from its side, or its buffer's threshold voltage changed. Each stage is counted at its own master's delay into a BUFx6f, scaled by the ratio of its chain's measured delay to the chain's nominal one. With the tree on M6 and M7 in both stages, the step trims and does not rebuild the chains.
+The ECO stage balances the taps again on the extraction of the routed wires, before its repair (``flow/clock_balance.tcl``). It takes each tap as it would arrive without its delay chain and makes the latest of these the target. A tap more than 3 ps from the target is trimmed with the fewest changes: BUFx6f stages laid in front of it, stages taken out from its side, or its buffer's threshold voltage changed. It lays no hold buffer, because one laid in front of a tap buffer drives that buffer's large input over the wire to it: in run signoff-14 an HB2xp67 counted at 36.6 ps read 61.7 ps on the extraction and made the insertion 378.5 ps at SS. Each stage is counted at its own master's delay into a BUFx6f, scaled by the ratio of its chain's measured delay to the chain's nominal one. With the tree on M6 and M7 in both stages, the step trims and does not rebuild the chains.
 
 Insertion budget
 ^^^^^^^^^^^^^^^^
@@ -686,10 +686,14 @@ The scan stage stitches the chains by location after placement, down the west ha
      - 1,195
      - 10
      - 15.1 ps
+   * - between a flop and a scan port
+     - 17
+     - 20
+     - -32.4 ps
 
-A scan flop (SDFHx1, LVT) has 31 to 33 ps from clock to QN at FF and an SI hold time of -2.7 to 5.2 ps, so a hop whose capture clock is no later than its launch keeps 15 ps or more without a buffer. Stitched again on release 1.2's tree, the chains cross taps 349 times and leaves of one tap 1,397 times, with 27% more wire between flops (49,928 um against 39,445 um), and the tree stage's hold repair needs 1,362 buffers where release 1.2's needed 4,822.
+A scan flop (SDFHx1, LVT) has 31 to 33 ps from clock to QN at FF and an SI hold time of -2.7 to 5.2 ps, so a hop whose capture clock is no later than its launch keeps 15 ps or more without a buffer. Stitched again on the trees of runs trial-02 and signoff-14, from the placement that gives 3,482 tap crossings and 4,307 crossings between the leaves of one tap in the scan stage's order, the chains cross taps 349 times and leaves of one tap 1,397 times, with 27% more wire between flops (49,954 um against 39,445 um), and the tree stage's hold repair lays 234 and 250 buffers where release 1.2's laid 4,822.
 
-Hold repair in every stage may use the kit's RVT hold buffers (HB1xp67 to HB4xp67) as well as BUFx2. An HB4xp67 gives about 43 to 50 ps at FF on a scan input, three BUFx2 worth, at 1.4 times the area of one, and on release 1.2's tree in the new order the tree stage's repair took 882 of them in place of 1,362 BUFx2. The same cell adds 88 to 112 ps at SS, where a BUFx2 adds 33 to 35 ps, so each hold repair keeps 15 ps of setup slack at SS (``-setup_margin 15``), the floor that a recovery may spend down to.
+Hold repair in every stage may use the kit's RVT hold buffers (HB1xp67 to HB4xp67) as well as BUFx2. An HB4xp67 gives about 43 to 50 ps at FF on a scan input, three BUFx2 worth, at 1.4 times the area of one The same cell adds 88 to 112 ps at SS, where a BUFx2 adds 33 to 35 ps, so each hold repair keeps 15 ps of setup slack at SS (``-setup_margin 15``), the floor that a recovery may spend down to.
 
 Power grid
 ~~~~~~~~~~
@@ -742,7 +746,7 @@ Sign-off's power is that of the workload run at TT on the final netlist with its
 Recovery budget
 ^^^^^^^^^^^^^^^
 
-The recovery after release 1.2 aims at 3,500 hold buffers or fewer, 65,000 routed cells or fewer and 128.0 mW or less, that is 4.4 mW less cell power, while setup keeps 15 ps at SS, hold 5 ps at FF, insertion 364.5 ps at most and the SLVT share 8.6% at most. Each measure is costed from the tables of runs measure-01 and measure-02 and from a measured trial. Only a figure measured on a build counts against a target.
+The recovery after release 1.2 aims at 3,500 hold buffers or fewer, 65,000 routed cells or fewer and 128.0 mW or less, that is 4.4 mW less cell power, while setup keeps 15 ps at SS, hold 5 ps at FF, insertion 364.5 ps at most and the SLVT share 8.6% at most. The setup floor is judged at sign-off, after the ECO stage has repaired to 18 ps on its own extraction. Each measure is costed from the tables of runs measure-01 and measure-02 and from the trials, and only a figure measured on a build counts against a target.
 
 .. list-table::
    :header-rows: 1
@@ -752,19 +756,19 @@ The recovery after release 1.2 aims at 3,500 hold buffers or fewer, 65,000 route
      - cells
      - power
    * - scan chains in the order of the tree, and the kit's HB cells in hold repair (section Scan chains)
-     - 7,038 hold buffers on scan hops (run measure-01); at the tree stage of the closing run hops between taps fall from 3,482 to 349 and hold repair from 4,822 buffers to 250
-     - -4,572 at the tree stage; later stages as measured
+     - 7,038 hold buffers on scan hops (run measure-01); at the tree stage of run signoff-14 hops between taps fall from 3,482 to 349 and hold repair from 4,822 buffers to 250
+     - -4,572 at the tree stage
      - -0.2 mW (0.41 mW for 8,509 buffers)
-   * - delay stages of SLVT hold buffers (section Balancing)
-     - 643 BUFx6f stages at 4.2 uW drew 2.71 mW; a hold buffer draws 1.1 to 1.3 uW; 465 stages fall to 160 at the tree stage of the closing run
-     - -305 at the tree stage
-     - -2.0 mW
-   * - LVT tap buffers, leaves and clones below the 94 taps that need 15 ps or more
-     - leaves 2.15 mW and tap buffers 1.21 mW of internal power, clones 0.76 mW, about a fifth less in LVT, for the taps concerned
+   * - delay stages of SLVT hold buffers at the tree stage (section Balancing)
+     - 465 BUFx6f stages at 4.2 uW (1.95 mW) fall to 160 hold-buffer stages, 0.45 mW on the estimate of signoff-14's global route; the ECO stage's trim still lays BUFx6f (178 in release 1.2, 166 in signoff-14)
+     - -305
+     - -1.5 mW
+   * - LVT tap buffers, leaves and clones below the 94 taps of signoff-14 that need 15 ps or more
+     - 0.2 x 3.36 mW of leaf and tap-buffer internal power x 94/145 taps
      -
-     - -0.5 mW
+     - -0.4 mW
    * - size and threshold voltage recovery on the global routes, down to 25 ps of setup at SS
-     - trial-02: 20,230 cells resized in 35 minutes for 0.61 mW of estimate, and setup left at +6.4 ps at SS, under the floor; on release 1.2's routed database 0.53 mW at a 15 ps margin, with 11.8 ps left
+     - trial-02: 20,230 cells resized in 35 minutes for 0.61 mW of estimate, and setup left at +6.4 ps at SS on the global route
      - 0, not taken
      - -0.6 mW, not taken
    * - verdict output registers at their pins (section Pins)
@@ -776,9 +780,11 @@ The recovery after release 1.2 aims at 3,500 hold buffers or fewer, 65,000 route
      - about +190 clock gate clones, fewer hold muxes
      - -2.2 to -2.8 mW, not taken
 
-The physical measures taken sum to about 2.7 mW, to about 26.7 mW of cells and 129.6 mW, and miss the power target by about 1.6 mW on paper. On the global route of the closing run the cells read 26.87 mW by estimate against 29.22 mW for release 1.2 at the same point (run trial-02), so the measured saving is about what the budget gives. Power recovery would take another 0.6 mW but spends setup below the floor, and a second attempt at a larger margin was not made. The delay stages that remain removable within the skew limit (139 of 643 in release 1.2) would save about 0.1 mW as hold buffers and cost hold repair between taps, and are not removed. What is left is the registers' 9.98 mW, almost all of it the internal power of the scan flops at their clock pins, and the clock tree, whose leaves drive the 5,768 flops that are clocked every cycle.
+On paper the measures taken leave 8,509 - 4,572 = 3,937 hold buffers before the later stages, over the target by 437, and 70,381 - 4,572 - 305 = 65,504 routed cells, over by 504. Both rest on the later stages laying fewer buffers than release 1.2's 405 on the global route, 994 in the ECO stage and 5 in the hold pass, which the scan order makes likely but no table predicts. The power rows taken sum to about 2.1 mW, to about 27.3 mW of cells and 130.2 mW. On the global route of signoff-14 the cells read 26.87 mW by estimate against 29.22 mW for release 1.2 at the same point (run trial-02), a measured saving of 2.35 mW and about 130.0 mW in all, 2.0 mW over the target, before the ECO stage's trims. Power recovery would take another 0.6 mW, but it left setup on the global route under the ECO stage's own repair margin, at a cost of 35 minutes a run, and a second attempt at a larger margin was not made. The delay stages that remain removable within the skew limit (139 of 643 in release 1.2) would save about 0.1 mW as hold buffers and cost hold repair between taps, and are not removed.
 
-Gating the idle registers is the lever for both, and it is a change to the RTL, which is frozen. It is in scope for a power target only when the registers' clock power is the largest class of the power table, the physical measures cannot reach the target on paper, and the table is the change's reason. After the physical measures the clock tree comes to about 9.7 mW on paper and about 9.8 mW on the estimate of the closing run's global route (10.58 mW with the clock gates, 0.45 mW of delay stages), against 9.99 mW of registers, level with them, so the first condition is decided by the power table of the first build with them (section Power and area, table of release 1.3). The change needs the locked testbench unchanged, mutants and coverage at their bars, equivalence and the seven-cycle workload, and is not made in release 1.3, which reports its measured power as the best figure against 128.0 mW.
+What is left is the registers, whose 9.98 mW is almost all internal power at their clock pins, and the clock tree, whose leaves drive the 5,768 flops that are clocked every cycle. Gating the idle registers is the lever for both, and it is a change to the RTL, which is frozen. It is in scope for a power target only when the registers' clock power is the largest class of the power table, the physical measures cannot reach the target on paper, and the table is the change's reason. The registers' clock power is the power at their clock pins, 8.31 mW in run measure-02, while the clock tree after the physical measures comes to about 9.8 mW on the estimate of signoff-14's global route, clock gates apart. The first condition is therefore not met, the change is not made, and the measured power is reported as the best figure against 128.0 mW. Run measure-02 gives the change's cost if the condition is met later: 2.2 to 2.8 mW for 1,710 flops, with the locked testbench unchanged, mutants and coverage at their bars, equivalence and the seven-cycle workload.
+
+Run signoff-14, the closing run of the recovery, measured 1,619 hold buffers by the floorplan note's count against 8,509, 10,305 repair buffers against 17,209, and 27.02 mW of cells and 129.95 mW in sign-off's power item against 29.43 and 132.36 mW. Its clock insertion, 378.5 ps at SS, broke the 364.5 ps kept from release 1.2 (section Balancing), so it is not a release.
 
 Verification
 ------------

@@ -3,9 +3,8 @@
 # The tree stage balances the core_clk taps on a global route of the tree alone, with the platform's layer values.
 # Those hold within 7% on M7, where the tree's wires stay, but the routed wires still differ from their guides by a few
 # ps a stage. Here each tap is taken as it would arrive without its delay chain, the latest of those is the target,
-# and a tap more than 3 ps from it is trimmed with the fewest changes: an SLVT hold buffer and SLVT or LVT BUFx6f
-# stages laid in front of the tap buffer, stages nearest the tap taken out, or the tap buffer's threshold voltage
-# changed. A stage's delay is scaled by what the tap's own chain measures, or by the mean of all chains where the tap
+# and a tap more than 3 ps from it is trimmed with the fewest changes: SLVT or LVT BUFx6f stages laid in front of
+# the tap buffer, stages nearest the tap taken out, or the tap buffer's threshold voltage changed. A stage's delay is scaled by what the tap's own chain measures, or by the mean of all chains where the tap
 # has none. New stages take the place of the input pin they drive and are legalized with the repair's cells.
 
 # Nominal stage delays at SS in the tree's chains, each stage driving a BUFx6f, as in the tree stage's model
@@ -28,18 +27,18 @@ proc balance_trim {delta stages tap_master} {
   }
   foreach {master tap_delay} $tap_options {
     set tap_change [expr {$master ne $tap_master}]
-    foreach hold {{} HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL} {
-      set hold_delay [expr {$hold eq "" ? 0.0 : [dict get $balance_unit $hold]}]
-      for {set lvt 0} {$lvt <= 3} {incr lvt} {
-        for {set slvt 0} {$slvt <= 30} {incr slvt} {
-          set error [expr {abs($delta - $tap_delay - $hold_delay - [dict get $balance_unit BUFx6f_ASAP7_75t_SL] * $slvt
-            - [dict get $balance_unit BUFx6f_ASAP7_75t_L] * $lvt)}]
-          set changes [expr {$slvt + $lvt + $tap_change + ($hold ne "")}]
-          if {$error < $best_error - 0.5 || ($error < $best_error + 0.5 && $changes < $best_changes)} {
-            set best_error $error
-            set best_changes $changes
-            set best [list [concat $hold [lrepeat $lvt BUFx6f_ASAP7_75t_L] [lrepeat $slvt BUFx6f_ASAP7_75t_SL]] 0 $master]
-          }
+    # A hold buffer laid in front of a tap buffer drives the tap buffer's large input over the wire to it: in run
+    # signoff-14 an HB2xp67 counted at 36.6 ps read 61.7 ps on the extraction and set the insertion 20 ps late. The
+    # trim therefore lays BUFx6f stages only, as in release 1.2.
+    for {set lvt 0} {$lvt <= 3} {incr lvt} {
+      for {set slvt 0} {$slvt <= 30} {incr slvt} {
+        set error [expr {abs($delta - $tap_delay - [dict get $balance_unit BUFx6f_ASAP7_75t_SL] * $slvt
+          - [dict get $balance_unit BUFx6f_ASAP7_75t_L] * $lvt)}]
+        set changes [expr {$slvt + $lvt + $tap_change}]
+        if {$error < $best_error - 0.5 || ($error < $best_error + 0.5 && $changes < $best_changes)} {
+          set best_error $error
+          set best_changes $changes
+          set best [list [concat [lrepeat $lvt BUFx6f_ASAP7_75t_L] [lrepeat $slvt BUFx6f_ASAP7_75t_SL]] 0 $master]
         }
       }
     }
