@@ -126,7 +126,7 @@ Ports
      - both
      - scan chain outputs
 
-All inputs are sampled and all outputs are driven on the rising edge of their clock. The three streams use the usual valid/ready rule: a transfer takes place in every cycle where both are high, and a source must hold valid and data until the transfer. The engine never waits for ``desc_valid`` or ``lease_valid`` before raising its ready, and never makes ``verdict_valid`` depend on ``verdict_ready``.
+With ``mgmt_clk`` at 100 MHz, ``core_clk`` may run at any frequency from 100 MHz to 1.0 GHz. All inputs are sampled and all outputs are driven on the rising edge of their clock. The three streams use the usual valid/ready rule: a transfer takes place in every cycle where both are high, and a source must hold valid and data until the transfer. The engine never waits for ``desc_valid`` or ``lease_valid`` before raising its ready, and never makes ``verdict_valid`` depend on ``verdict_ready``.
 
 Descriptor
 ----------
@@ -215,7 +215,7 @@ Lease event
    * - ``[95:94]``
      - operation: ``01`` add, ``10`` delete, ``00`` and ``11`` are errors
 
-The learn unit performs one event or one control command at a time, in the order it takes them; between a lease event and a control command the order is free. An event is taken when ``lease_ready`` is high, which it is while the learn unit is idle. The outcome of each operation, on the bucket that the key hashes to:
+The learn unit performs one event or one control command at a time, in the order it takes them; between a lease event and a control command the order is free. An event is taken when ``lease_ready`` is high, which it is while the learn unit is idle. The write of a lease event is in its bank before ``lease_ready`` is next high, so a lookup accepted from then on sees it. The outcome of each operation, on the bucket that the key hashes to:
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +249,7 @@ The learn unit performs one event or one control command at a time, in the order
      - not read
      - counted in ``CNT_BAD_OP``, logged with reason ``BAD_OP``
 
-An add never leaves two valid entries with one key. A delete that names the right key with another modem leaves the entry in place. Whenever one entry of a bucket is written, the other entry is written back with exactly the bits that were read, check bits included, so that a damaged entry stays visibly damaged. A single-bit error in the entry that is written is removed, since the new entry is encoded afresh.
+Where a control write has stored the key (for a delete, the key and the modem) in both entries, entry 0 is the one replaced or deleted and entry 1 is left as it is. Otherwise an add never leaves two valid entries with one key. A delete that names the right key with another modem leaves the entry in place. Whenever one entry of a bucket is written, the other entry is written back with exactly the bits that were read, check bits included, so that a damaged entry stays visibly damaged. A single-bit error in the entry that is written is removed, since the new entry is encoded afresh.
 
 Register port
 -------------
@@ -261,12 +261,12 @@ The register port uses a four-phase handshake on ``mgmt_clk``:
 3. The host lowers ``ctl_req``.
 4. The engine lowers ``ctl_ack``. A new request may be raised in the next cycle.
 
-The engine takes a request only while it is out of reset, the table clear has ended and the core half of the port is idle, so ``ctl_ack`` can be many cycles away. A write to ``COMMAND`` is acknowledged only when the command is complete (a table write has been accepted by its bank, a read has returned), so a read that follows the acknowledgement of a write sees the new contents. A transfer to a plain register takes a few ``mgmt_clk`` cycles, most of them in the two synchronizers.
+The engine takes a request only while it is out of reset, the table clear has ended and the core half of the port is idle, so ``ctl_ack`` can be many cycles away. A write to ``COMMAND`` is acknowledged only when the command is complete (a table write has been accepted by its bank, a read has returned), so a read that follows the acknowledgement of a write sees the new contents. When the port is ready, a transfer to a plain register is acknowledged within 8 ``mgmt_clk`` cycles of ``ctl_req``, with ``core_clk`` at 1.0 GHz, most of them spent in the two synchronizers.
 
 Registers
 ~~~~~~~~~
 
-Addresses are word addresses and every bit of ``ctl_addr`` is decoded. A read of an address not listed returns 0, and a write there has no effect. All registers are 0 after a core reset.
+Addresses are word addresses and every bit of ``ctl_addr`` is decoded. A read of an address not listed returns 0, and a write there has no effect. Every register write takes effect the same number of ``core_clk`` cycles after the core half takes the request. All registers are 0 after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -432,18 +432,18 @@ Where requests meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock domain. The minimum assertion is 8 ``core_clk`` cycles for ``core_rst_n`` and 4 ``mgmt_clk`` cycles for ``mgmt_rst_n``; the reasons are given in the specification, section Resets.
+Each reset is asserted and released through a two-stage synchronizer in its own clock domain, so it acts at the third edge of that clock. The minimum assertion is 8 ``core_clk`` cycles for ``core_rst_n`` and 4 ``mgmt_clk`` cycles for ``mgmt_rst_n``; the reasons are given in the specification, section Resets.
 
 ``core_rst_n`` alone:
 
-- Every descriptor and lease event in the engine is discarded without a verdict, including those taken up to three cycles after ``core_rst_n`` falls. ``desc_ready``, ``lease_ready`` and ``verdict_valid`` are low from the third ``core_clk`` edge after ``core_rst_n`` falls.
+- Every descriptor and lease event in the engine is discarded without a verdict, including those taken up to three cycles after ``core_rst_n`` falls. ``desc_ready``, ``lease_ready`` and ``verdict_valid`` are low from the third ``core_clk`` edge after ``core_rst_n`` falls. A verdict transferred before the third edge is valid.
 - All core registers, counters, the log, the staging and readback registers and the group table (active select 0, both lengths 0) return to 0.
-- When the reset is released, the learn unit clears every word of the 20 banks to zero, which is a valid, empty codeword. This takes 2,048 cycles. ``desc_ready`` and ``lease_ready`` rise, and the register port takes requests again, only when the clear has ended, about 2,060 cycles after ``core_rst_n`` rises.
-- A register transfer that the management half had taken before the reset, and whose ``ctl_req`` is still high when the clear ends, is performed again after the clear and then acknowledged. A write can thus take effect twice; a read returns the contents after the clear.
+- When the reset is released, the learn unit clears every word of the 20 banks to zero, which is a valid, empty codeword. This takes 2,048 cycles. The register port takes requests again only when the clear has ended, and ``desc_ready`` and ``lease_ready`` rise at the 2,051st ``core_clk`` edge after ``core_rst_n`` rises.
+- A register transfer that the management half had taken before the reset, and whose ``ctl_req`` is still high when the clear ends, is performed again after the clear. If it had not been acknowledged, it is acknowledged then, and a read returns the contents after the clear. A transfer already acknowledged keeps ``ctl_ack`` high and its read data, and a write is performed again with the fields taken at the request. A write can thus take effect twice.
 
 ``mgmt_rst_n`` alone:
 
-- ``ctl_ack`` goes low and the transfer in progress is abandoned. If its command had not yet reached the learn unit or a bank, it is dropped; otherwise it completes inside the engine and its acknowledgement is discarded.
+- ``ctl_ack`` is low from the third ``mgmt_clk`` edge after ``mgmt_rst_n`` falls, and the transfer in progress is abandoned. If its command had not yet reached the learn unit or a bank, it is dropped; otherwise it completes inside the engine and its acknowledgement is discarded. A ``RANGE_WRITE`` or ``COMMIT`` that waits for the commit drain has not reached the learn unit.
 - The core's lookups, lease events and registers are not affected.
 - After the reset is released, the port takes a new request once the core half reports that it is idle. A host that holds ``ctl_req`` high through the reset has it taken again as a new transfer.
 

@@ -8,7 +8,7 @@ The block is one flat ASAP7 level, ``sav``, clocked at 1.0 GHz by ``core_clk``. 
 Lookup
 ------
 
-A lookup reads the flow map, then the host table, then on a host miss the range list of the flow's group. The result code is the first that applies:
+A lookup reads the flow map, then the host table, then on a host miss the range list of the flow's group. It stops at the first step that gives a result code:
 
 1. The flow-map word of the flow ID is read and decoded. An uncorrectable word gives ``DROP_ECC``. An entry whose valid bit is clear gives ``DROP_FLOW``. An entry whose verify flag is clear gives ``PASS_UNVERIFIED``.
 2. The key is IPv4 when its bits ``[63:32]`` are zero, else IPv6. If the entry's flag for that family is clear, the result is ``DROP_FAMILY``.
@@ -17,7 +17,7 @@ A lookup reads the flow map, then the host table, then on a host miss the range 
 5. With no match and the entry's range flag clear, the result is ``DROP_NO_MATCH``.
 6. Otherwise the group table entry of the flow's group is read once, giving the active list and its length, and the list is searched as below. A range that holds the key gives ``PASS_RANGE``, else ``DROP_NO_MATCH``.
 
-The verdict carries the group field of the flow-map entry (0 when that word is uncorrectable) and the two ECC status bits, which report every flow-map word and host entry the lookup read, whether or not it decided the result.
+The verdict carries the group field of the flow-map entry (0 when that word is uncorrectable) and the two ECC status bits, which report every flow-map word and host entry the lookup read, whether or not it decided the result. A lookup decided in step 1 or 2 reads no host word, so its ECC bits report the flow-map word alone.
 
 Range search
 ~~~~~~~~~~~~
@@ -132,7 +132,7 @@ The learn unit takes lease events from ``lease_`` and table commands from the co
 Commit and drain
 ~~~~~~~~~~~~~~~~
 
-``COMMIT`` writes the shadow list's length into the group table, inverts the group's active select and inverts the epoch bit, all in one cycle. A lane reads a group's entry together with the epoch bit when its range search starts, and counts its running searches by epoch. After a commit the learn unit holds every later ``RANGE_WRITE`` and ``COMMIT`` until no lane has a running search of the old epoch. Lease events and other commands go on meanwhile. A lane counts a search from the cycle it reads the group table, which it does on the return of every host read whose flow has range search on, so a count may stand for one cycle without a search; that only lengthens the hold. The learn unit writes only shadow lists, so a search never reads a word that changes under it. Searches take at most about 40 cycles, so the hold is short.
+``COMMIT`` writes the shadow list's length into the group table, inverts the group's active select and inverts the epoch bit, all in one cycle. A lane reads a group's entry together with the epoch bit when its range search starts, and counts its running searches by epoch. After a commit the learn unit holds every later ``RANGE_WRITE`` and ``COMMIT`` until no lane has a running search of the old epoch. Lease events and other commands go on meanwhile. A lane counts a search from the cycle it reads the group table, which it does on the return of every host read whose flow has range search on, so a count may stand for one cycle without a search; that only lengthens the hold. The learn unit writes only shadow lists, so a search never reads a word that changes under it. A five-probe search alone takes 35 cycles with four-edge returns and 50 with ``RETURN_STATIONS`` at 3, and longer when the lane's request slot is busy.
 
 Table clear
 ~~~~~~~~~~~
@@ -821,6 +821,6 @@ The reference model (``model/``) implements the function of this document at tra
    * - ``vectors``
      - the model's vectors and counters
 
-The project's own checks add a four-state reset simulation in Icarus (``make xcheck``), in which no control output is unknown once each reset has acted, and a shift through every scan chain of the stitched netlist (``make scan-shift``); CI shows each failing on a bad input. The shift simulation has no delay in the clock tree, so it gives each flip-flop model a clock-to-output delay of 100 ps; without it, a flop behind a longer delay chain takes its neighbour's new bit in the simulation, which the hold checks of the shift mode rule out on silicon (run scan-shift-02).
+The project's own checks add a four-state reset simulation in Icarus (``make xcheck``), in which no control output is unknown once each reset has acted, and a shift through every scan chain of the stitched netlist (``make scan-shift``). Each must fail on a bad input. CI runs the failing reset simulation (``make xcheck-bad``), while the failing shift (``make scan-shift-bad``) needs a stitched netlist and was run by hand (runs scan-shift-01 and scan-shift-02). The shift simulation has no delay in the clock tree, so it gives each flip-flop model a clock-to-output delay of 100 ps; without it, a flop behind a longer delay chain takes its neighbour's new bit in the simulation, which the hold checks of the shift mode rule out on silicon (run scan-shift-02).
 
 Four mutants of the first draw cannot change anything that this document defines at the ports, so no test can catch them: the test enable of one return-register clock gate inverted (the register then loads every cycle, but the lane reads it only after a grant), a lost reset of one entry of a lane's issue record (every reader checks the valid bits first, and the entry is refilled one cycle after reset), an extra load of a context's bucket (it reloads the hash of the same key), and round-robin arbitration in one host bank turned into fixed priority (the owner's cycle still bounds every request to one refusal, so only latency changes). The immediate assertions in the RTL check their rule only after reset; in a simulation that starts from random register values they can fire in the first cycles, before the synchronized reset reaches them.
