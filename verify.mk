@@ -6,7 +6,7 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 4
 
 .PHONY: bench function model cases early ci xcheck xcheck-bad scan-shift scan-shift-bad latency latency-bad \
-	slvt-share slvt-share-bad drc-markers signoff workload-7 workload-7-bad
+	slvt-share slvt-share-bad drc-markers signoff workload-7 workload-7-bad own-verdict-cases
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
@@ -125,7 +125,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) workload-7
 	$(MAKE) workload-7-bad
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) own-verdict-cases
+	@echo "ci: 9 passed, 0 failed"
 
 # share of SLVT cells on the final database
 SLVT_DB ?= $(BUILD_BACKEND)/eco.odb
@@ -148,37 +149,65 @@ drc-markers:
 
 # whole sign-off
 # The flow is built from whatever the build folder lacks, then the command and the project's own checks run side by
-# side. A failure is open when signoff/pending lists it, and the target fails only on one that is not listed; a listed
-# check that passes is printed as a stale row.
-OWN_CHECKS = scan-shift xcheck clock-report latency slvt-share check-floorplan
+# side. An own check's failure is open only when signoff/pending lists it with a figure, the check's log gives that
+# one miss and no other failure, and the miss is no later than the figure (scripts/own_verdict.py). The target fails
+# on anything else; a listed check that passes is printed as a stale row.
+OWN_CHECKS = scan-shift xcheck clock-insertion clock-skew latency slvt-share check-floorplan
 SIGNOFF_FLAGS ?=
+
+# own checks $(2) into folder $(1), with make arguments $(3)
+define own_checks
+for check in $(2); do \
+  if $(MAKE) --no-print-directory $$check $(3) > $(1)/own/$$check.log 2>&1; then result=pass; else result=fail; fi; \
+  echo "$$check $$result" | tee -a $(1)/own.txt; \
+done
+endef
 
 signoff: $(BUILD_BACKEND)/final.gds
 	@rm -rf $(SIGNOFF_OUT)/own $(SIGNOFF_OUT)/own.txt
 	@mkdir -p $(SIGNOFF_OUT)/own
 	@signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sav $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/sav.log 2>&1 & \
 	command_pid=$$!; \
-	for check in $(OWN_CHECKS) views; do \
-	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/own/$$check.log 2>&1; then result=pass; else result=fail; fi; \
-	  echo "$$check $$result" | tee -a $(SIGNOFF_OUT)/own.txt; \
-	done; \
+	$(call own_checks,$(SIGNOFF_OUT),$(OWN_CHECKS) views); \
 	wait $$command_pid; \
-	if $(MAKE) --no-print-directory drc-markers > $(SIGNOFF_OUT)/own/drc-markers.log 2>&1; then result=pass; else result=fail; fi; \
-	echo "drc-markers $$result" | tee -a $(SIGNOFF_OUT)/own.txt; \
+	$(call own_checks,$(SIGNOFF_OUT),drc-markers); \
 	verdict=$$(grep "^SIGNOFF " $(SIGNOFF_OUT)/sav.log | tail -1); \
 	echo "$${verdict:-SIGNOFF ERROR: no verdict in $(SIGNOFF_OUT)/sav.log}"; \
-	unlisted=0; \
-	for check in $$(awk '$$2 == "fail" {print $$1}' $(SIGNOFF_OUT)/own.txt); do \
-	  if grep -q "^$$check " signoff/pending; then echo "$$check open"; else echo "$$check failed, not listed"; unlisted=1; fi; \
-	done; \
-	for check in $$(awk '$$2 == "pass" {print $$1}' $(SIGNOFF_OUT)/own.txt); do \
-	  if grep -q "^$$check " signoff/pending; then echo "$$check passed: its row in signoff/pending is stale"; fi; \
-	done; \
+	$(PYTHON) scripts/own_verdict.py $(SIGNOFF_OUT) signoff/pending; \
+	own=$$?; \
 	case "$$verdict" in \
-	  "SIGNOFF PASS"*) if grep -q " fail$$" $(SIGNOFF_OUT)/own.txt; then state=open; else state=pass; fi ;; \
+	  "SIGNOFF PASS"*) state=pass ;; \
 	  "SIGNOFF OPEN"*) state=open ;; \
 	  *) state=fail ;; \
 	esac; \
-	if [ $$unlisted = 1 ]; then state=fail; fi; \
+	case $$own in \
+	  0) ;; \
+	  3) if [ $$state = pass ]; then state=open; fi ;; \
+	  *) state=fail ;; \
+	esac; \
 	echo "make signoff: $$state"; \
 	[ $$state != fail ]
+
+# the clock checks of make signoff on figures files, with the rows of signoff/pending
+# Each case names the line that the verdict must print. The bad cases must fail although a row for the clock
+# insertion delay stands, and the case at the listed figure must be open.
+OWN_VERDICT_DIR = build/own_verdict
+OWN_VERDICT_CASES = clock_skew_over clock_insertion_late clock_sink_missing clock_listed
+
+own-verdict-cases:
+	@for case in $(OWN_VERDICT_CASES); do \
+	  folder=$(OWN_VERDICT_DIR)/$$case; \
+	  rm -rf $$folder; \
+	  mkdir -p $$folder/own; \
+	  $(call own_checks,$$folder,clock-insertion clock-skew,CLOCK_FIGURES=tests/cases/$$case.txt) > /dev/null; \
+	  $(PYTHON) scripts/own_verdict.py $$folder signoff/pending > $$folder/verdict.txt; \
+	  status=$$?; \
+	  expected=$$(sed -n "s/^# expect: //p" tests/cases/$$case.txt); \
+	  final=$$(sed -n "s/^# final: //p" tests/cases/$$case.txt); \
+	  if [ -z "$$expected" ] || [ -z "$$final" ] || ! grep -qxF "$$expected" $$folder/verdict.txt || \
+	    ! grep -qxF "$$final" $$folder/verdict.txt || { [ "$$final" = "own checks: fail" ] && [ $$status != 1 ]; } || \
+	    { [ "$$final" = "own checks: open" ] && [ $$status != 3 ]; }; then \
+	    echo "$$case: unexpected verdict (status $$status)"; cat $$folder/verdict.txt; exit 1; \
+	  fi; \
+	  echo "$$case: $$expected; $$final"; \
+	done

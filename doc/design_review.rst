@@ -56,7 +56,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - The farthest sinks are about 605 um of route from the northwest pin, which puts insertion at 349 to 379 ps with LVT buffers against the 350 ps limit.
      - medium
      - SLVT trunk and cluster buffers, and a 300 ps aim for the first tree.
-     - own check ``clock-report``; still open: 368.1 ps at SS routed after the ECO stage's balance on the extraction (runs signoff-09 and release-1.0), against 403.2 ps at global route under the trunk rule (run clock-03), 435.3 ps routed before that balance (run route-04), 458.9 ps routed in signoff-04 and 511 ps with the stock tree (run route-01b)
+     - own check ``clock-insertion``; still open: 368.1 ps at SS routed after the ECO stage's balance on the extraction (runs signoff-09 and release-1.0), against 403.2 ps at global route under the trunk rule (run clock-03), 435.3 ps routed before that balance (run route-04), 458.9 ps routed in signoff-04 and 511 ps with the stock tree (run route-01b)
    * - R10
      - The range row written as {list, word index [3]} read as two bits and addressed four rows.
      - low
@@ -71,7 +71,7 @@ The architecture was reviewed before any design work by reviewers who had no par
      - Under a hand-built trunk the tree builder does not balance gated branches (a recorded ASAP7 case: 72 gates, 84 ps of skew against 25 ps with the stock tree).
      - medium
      - Each clock gate sits directly under one trunk tap, and its gated net is listed with the tap nets.
-     - own check ``clock-report`` over flop and SRAM clock pins; gates are cloned and built as leaves by the stage itself; skew 44.4 ps at SS routed (runs signoff-09 and release-1.0), against 122.4 ps routed before the ECO stage's balance (run route-04), 106.7 ps in signoff-04 and 241 ps with the stock tree (run route-01b)
+     - own check ``clock-skew`` over flop and SRAM clock pins; gates are cloned and built as leaves by the stage itself; skew 44.4 ps at SS routed (runs signoff-09 and release-1.0), against 122.4 ps routed before the ECO stage's balance (run route-04), 106.7 ps in signoff-04 and 241 ps with the stock tree (run route-01b)
    * - R13
      - A one-bit operation, the key, the modem index and 18 bits of lease data made 95 bits, so lease bit 95 was never read.
      - low
@@ -121,17 +121,17 @@ The clock tree as built (cloned clock gates, taps balanced to the latest, macro 
      - About 500 um of trunk and repeaters reach the tap of rb7. At 33 to 41 ps a 90 um SLVT stage, that is 185 to 228 ps to the tap, and the clone adds 28 to 33 ps, which leaves 89 to 137 ps under the tap against the 350 ps limit.
      - high
      - An insertion budget in the specification, the trunk on M6 and M7 under its own rule, row-gap branches and one level under each tap. The limit is still missed: 403.2 ps at SS at global route under the rule (run clock-03), 441.2 ps without it (run route-03), and the routing stage takes the rule off (case C15).
-     - own check ``clock-report`` in ``make signoff``; listed in signoff/pending with 368.1 ps at SS (runs signoff-09 and release-1.0)
+     - own check ``clock-insertion`` in ``make signoff``; listed in signoff/pending with 368.1 ps at SS (runs signoff-09 and release-1.0)
    * - C2
      - A gated register's clock arrives one ICGx5 delay (27 to 33 ps at SS) after an ungated register on the same leaf net. If taps were matched at the tap net, register arrivals could differ by far more than 80 ps.
      - high
      - None needed in the method: taps and gates are balanced on the latest arrival at their registers' clock pins, gated and ungated alike, and skew is measured over every sink.
-     - run cts-02 (74.9 ps at SS on the placement estimate); own check ``clock-report``
+     - run cts-02 (74.9 ps at SS on the placement estimate); own check ``clock-skew``
    * - C3
      - The macro clock pins are hung after balancing with a BUFx12f and a BUFx4 (61 to 68 ps at SS), so a macro pin can lead or trail the registers by more than the skew limit, and the lead eats into the station-to-macro setup.
      - high
      - Each SRAM clock pin has a BUFx12f leaf of its own under a level-1 buffer of its tap and is balanced with that tap's registers; it arrives 0 to 7.4 ps ahead of the latest sink of its level-1 group at the tree stage (run clock-03, attempt 3).
-     - own checks ``clock-report`` and ``latency`` in runs signoff-09 and release-1.0 (SRAM pins within the 44.4 ps skew; four-cycle reads on every bank)
+     - own checks ``clock-skew`` and ``latency`` in runs signoff-09 and release-1.0 (SRAM pins within the 44.4 ps skew; four-cycle reads on every bank)
    * - C4
      - A shift from an ungated flop into a gated one on the same leaf captures 17 to 20 ps late at FF, and the hop fails hold by up to 5 ps.
      - low
@@ -166,12 +166,12 @@ The clock section was rewritten with an insertion budget and a changed build (tr
      - The taps are balanced on the placement estimate of clock wires (51.4 ohm/um), which reads a 100 um trunk stage at 81 ps instead of 32. Near taps are padded far too much and become the latest after routing. Run signoff-04 shows this at tap 7, delayed by nine stages (137 ps).
      - high
      - Measure and balance on the parasitics of the layers the trunk is routed on, check again at global route and allow one trim there.
-     - clock tree attempts of run clock-03; own check ``clock-report``
+     - clock tree attempts of run clock-03; own checks ``clock-insertion`` and ``clock-skew``
    * - C8
      - The tree builder puts the SRAM clock pins (25 fF each) on a macro tree at the root, about 54 ps ahead of the registers at SS, and the plan gives the macro inputs' hold no stated lead.
      - high
      - Take the SRAM clock pins off before the builder, hang each on a BUFx12f leaf under a level-1 buffer of its own tap, include them in balancing and state the lead.
-     - clock tree attempts of run clock-03; own checks ``clock-report`` and ``latency``
+     - clock tree attempts of run clock-03; own checks ``clock-skew`` and ``latency``
    * - C9
      - A tap of about 400 sinks needs about 64 leaf drivers (leaves and gate clones), against 42 in the budget. With clusters of 20 the builder adds levels (29 to 33 ps each) and buffers the gated nets.
      - medium
@@ -181,7 +181,7 @@ The clock section was rewritten with an insertion budget and a changed build (tr
      - The skew figure takes late arrivals only, while sign-off times with 5% early and late derates. About 250 ps of unshared path on each side adds about 25 ps.
      - medium
      - Aim at 50 ps of spread at the taps, so that the derated figure stays inside 80 ps.
-     - own check ``clock-report``; sign-off slack
+     - own check ``clock-skew``; sign-off slack
    * - C11
      - With the scan enable held at 1, the timer passes no edge through a clock gate, so hold repair in the shift mode does not see hops into or out of gated registers, which sign-off times. A hop from a padded near tap to a far tap can miss hold at FF by about 20 ps.
      - medium
@@ -191,7 +191,7 @@ The clock section was rewritten with an insertion budget and a changed build (tr
      - A BUFx6f delay stage is 17 ps at SS and 11 ps at FF, not 14 ps, so a tap can stay up to 17 ps early.
      - low
      - Round to the nearest stage and carry the remainder in the skew budget.
-     - own check ``clock-report``
+     - own check ``clock-skew``
    * - C13
      - Registers on port paths must lie within 5% of the period of the mean arrival. The pins section still says that the verdict registers' clock arrives late, which balancing no longer gives.
      - low
@@ -211,7 +211,7 @@ The clock section was rewritten with an insertion budget and a changed build (tr
      - Found in run route-04, not in the review: the global-route estimate that the tree stage balances on reads the trunk and feed wires at about twice their extracted delay, so the routed taps arrive 1.9 to 74.1 ps earlier than at global route, the far taps most, and a tree balanced to 39.7 ps reads 122.4 ps of skew routed.
      - high
      - The ECO stage sets the delay stages again from the extraction of the routed wires before its repair, to the latest group of sinks as it arrives without delay stages, and reads the port budgets again from the moved mean arrival.
-     - run clock-04 (366.6 ps and 42.1 ps at SS after the whole ECO stage on route-04's database) and the closing run signoff-09; own check ``clock-report``
+     - run clock-04 (366.6 ps and 42.1 ps at SS after the whole ECO stage on route-04's database) and the closing run signoff-09; own checks ``clock-insertion`` and ``clock-skew``
    * - C17
      - Found in runs clock-04 and signoff-09, not in the review: the tree's buffers are dont-touch, which ``global_connect`` skips, so their supply pins were on no net (sign-off's grid check); and delay-stage nets made before the router's incremental mode were never routed, with no router marker (sign-off's lvs check).
      - high
@@ -241,7 +241,7 @@ The clock section was rewritten for a fourth tree: trunk stages that drive only 
      - The budget reads 372.7 ps against the 350 ps limit, 397.7 ps with the 25 ps margin, and the plan keeps the tree.
      - high
      - Not fixed. Of the review's three remedies, double-width trunk wire gains nothing, because the extraction rules credit no wider wire on M6 and M7 (case C6); taps hung directly on the last wire of a branch or of the trunk, tried together with a 120 um limit on a splitter's direct wire, made the latest tap 23 ps later at the tree stage (run clock-05), because the same wire feeds the splitters before it. The insertion delay stays listed in signoff/pending with the best figure.
-     - tree stage, global route and routing trial of run clock-05: 369.9 ps and 35.7 ps at SS after the ECO stage, against 368.1 ps and 44.4 ps for release 1.0; own check ``clock-report``
+     - tree stage, global route and routing trial of run clock-05: 369.9 ps and 35.7 ps at SS after the ECO stage, against 368.1 ps and 44.4 ps for release 1.0; own checks ``clock-insertion`` and ``clock-skew``
    * - C20
      - The return registers of a bottom-row range bank sit 53 to 90 um below the lower row gap, so their tap can need a feed buffer and land later than the budget's path, and a splitter with six 60 um feeds carries about 67 fF.
      - medium
@@ -256,7 +256,7 @@ The clock section was rewritten for a fourth tree: trunk stages that drive only 
      - Delay chains balance at SS, but buffer delay falls by 1.62 times at FF while wire delay does not, so taps with long chains near the root arrive 33 to 40 ps earlier than the far taps at FF, and every chain lies on the unshared part of the clock paths it serves, where the 5% derates act.
      - medium
      - Not fixed in the structure: feeding the early taps from later nodes, as proposed, would run feeds back along the trunk, which the feed rule forbids. The FF skew is reported beside the SS figures, and hold is repaired at FF in both modes with its margin.
-     - own check ``clock-report`` at FF (49.1 ps of skew at FF after the ECO stage on the routing trial of run clock-05, 51.2 ps in release 1.0); sign-off hold at FF in both modes, in release 1.1
+     - own check ``clock-skew`` at FF (49.1 ps of skew at FF after the ECO stage on the routing trial of run clock-05, 51.2 ps in release 1.0); sign-off hold at FF in both modes, in release 1.1
    * - C23
      - Short chains cannot be set within 3 ps: the reachable delays are 0, 14.2 or 17.0 ps, then 28.4 to 34.0 ps, which leaves errors of up to 7.1 ps at the taps nearest the target.
      - low

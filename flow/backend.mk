@@ -3,7 +3,7 @@ KLAYOUT ?= klayout
 
 export BUILD_BACKEND
 
-.PHONY: scan cts route eco final clock-report clock-report-bad views floorplan-note timing-excerpts
+.PHONY: scan cts route eco final clock-insertion clock-skew views floorplan-note timing-excerpts
 
 scan: $(BUILD_BACKEND)/scan.odb
 cts: $(BUILD_BACKEND)/cts.odb
@@ -84,14 +84,17 @@ $(BUILD_BACKEND)/timing/%.txt: $(BUILD_BACKEND)/final.gds scripts/worst_paths.tc
 		taskset -c $(CPUS) sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/worst_paths.tcl > $(@D)/$*.log 2>&1 \
 		|| { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
 
-# clock check on the routed database
-clock-report: $(BUILD_BACKEND)/eco.odb
-	CLOCK_DB=$(BUILD_BACKEND)/eco.odb $(OPENROAD) -log $(BUILD_BACKEND)/clock_report.log scripts/clock_report.tcl
+# clock checks on the routed database
+# One run measures, then the insertion delay and the skew are judged as two checks, so that a listed insertion miss
+# waives nothing else. CLOCK_FIGURES can name another figures file, such as a case of tests/cases.
+CLOCK_FIGURES ?= $(BUILD_BACKEND)/clock_figures.txt
 
-# the same check with a skew limit of 10 ps must fail
-clock-report-bad: $(BUILD_BACKEND)/eco.odb
-	! CLOCK_DB=$(BUILD_BACKEND)/eco.odb SKEW_LIMIT_PS=10 $(OPENROAD) -log $(BUILD_BACKEND)/clock_report_bad.log \
+$(BUILD_BACKEND)/clock_figures.txt: $(BUILD_BACKEND)/eco.odb scripts/clock_report.tcl constraints/func.sdc
+	CLOCK_DB=$(BUILD_BACKEND)/eco.odb CLOCK_FIGURES=$@ $(OPENROAD) -log $(BUILD_BACKEND)/clock_report.log \
 		scripts/clock_report.tcl
+
+clock-insertion clock-skew: clock-%: $(CLOCK_FIGURES)
+	$(PYTHON) scripts/clock_check.py $* $(CLOCK_FIGURES)
 
 # hand-off views
 VIEWS = $(BUILD_BACKEND)/views

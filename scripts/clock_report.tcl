@@ -1,9 +1,11 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT_PS)] ? $::env(INSERTION_LIMIT_PS) : 350.0}]
-set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 80.0}]
 
 if {![info exists ::env(CLOCK_DB)] || ![file exists $::env(CLOCK_DB)]} {
   puts "FAIL CLOCK_DB must name a routed database"
+  exit 1
+}
+if {![info exists ::env(CLOCK_FIGURES)]} {
+  puts "FAIL CLOCK_FIGURES must name the figures file to write"
   exit 1
 }
 
@@ -171,20 +173,23 @@ foreach gate $gates {
   }
 }
 
+# figures
+# The limits are judged by scripts/clock_check.py, one check for the insertion delay and one for the skew, so that a
+# listed insertion miss waives nothing else. The file is moved into place only once complete.
 puts "sinks without a core_clk arrival (mgmt_clk domain): $other_clock"
-set failures $unclocked
+set figures [open $::env(CLOCK_FIGURES).new w]
+puts $figures "sinks_missing $unclocked"
 foreach corner {slow fast} {
   if {![dict exists $arrivals $corner]} {
-    puts "FAIL no core_clk sink has a propagated arrival at the $corner corner"
-    incr failures
+    puts "no core_clk sink has a propagated arrival at the $corner corner"
     continue
   }
   set ranked [lsort -real -index 0 [dict get $arrivals $corner]]
   set earliest [lindex $ranked 0 0]
   set latest [lindex $ranked end 0]
   set skew [expr {$latest - $earliest}]
-  puts [format "%-5s sinks %6d  insertion %6.1f ps (limit %.0f)  skew %6.1f ps (limit %.0f)" $corner [llength $ranked] \
-    $latest $insertion_limit $skew $skew_limit]
+  puts [format "%-5s sinks %6d  insertion %6.1f ps  skew %6.1f ps" $corner [llength $ranked] $latest $skew]
+  puts $figures [format "corner %s sinks %d insertion %.1f skew %.1f" $corner [llength $ranked] $latest $skew]
   puts "  latest sinks"
   foreach entry [lrange [lreverse $ranked] 0 4] {
     puts [format "    %7.1f ps  %s" {*}$entry]
@@ -207,18 +212,7 @@ foreach corner {slow fast} {
       puts [format "    %7.1f ps  %s" {*}$entry]
     }
   }
-  if {$latest > $insertion_limit} {
-    puts [format "FAIL %s insertion delay %.1f ps is over %.0f ps" $corner $latest $insertion_limit]
-    incr failures
-  }
-  if {$skew > $skew_limit} {
-    puts [format "FAIL %s skew %.1f ps is over %.0f ps" $corner $skew $skew_limit]
-    incr failures
-  }
 }
-
-if {$failures} {
-  puts "clock report failed: $failures"
-  exit 1
-}
-puts "clock report passed"
+close $figures
+file rename -force $::env(CLOCK_FIGURES).new $::env(CLOCK_FIGURES)
+puts "clock figures written to $::env(CLOCK_FIGURES)"
