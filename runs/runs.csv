@@ -54,3 +54,4 @@ trial-01,de174ce,cts,-66.0,-1631.1,,,,,,"recovery trial on release 1.2 synthesis
 trial-02,904f71c,route,6.4,0.0,15.0,0,,,,"recovery trial on release 1.2 synthesis, floorplan and grid (eight threads) with the measured stage model, two trims and power recovery on the global routes: tree stage 162 delay stages, hold repair 867 endpoints and 234 buffers, trims overshot (sinks 318.1 to 371.6 ps); global route overflow 0, setup -12.1 ps before repair and +6.4 ps after power recovery (20,230 cells resized in 35 minutes, 0.61 mW of estimate); cell power estimate 26.25 mW against 29.22 mW for release 1.2"
 measure-02,5d0b69d,measure,,,,,,,70381,"no build: registers of release 1.2 by clock gate and RTL register with the workload activity of its sign-off run (scripts/register_gating.py): 1.227 uW a flop clocked every cycle; 5,768 core flops ungated (7.96 mW); gating the group table, control registers, counters and verdict queues (1,710 flops) would save 2.2 to 2.8 mW; no RTL changed"
 signoff-14,15293d7,signoff,13.1,0.0,8.0,0,0,,,"closing run of the recovery (make signoff at eight threads in a clone; synthesis to grid from release 1.2, placement and scan from trial-02): tree stage 94 LVT taps, balance kept, 160 delay stages, 250 hold buffers; global route overflow 0, +12.5 ps after repair, 284 hold buffers; ECO balance 139 of 145 taps, 166 stages, 402 hold buffers, incremental route stopped on DRT-1231 and the resume routed 70 nets to 0 markers; hold pass 2 buffers; flow setup +13.1 ps SS, hold +8.0 ps FF (func), +14.1 ps (shift); floorplan note 1,619 hold and 10,305 repair buffers; own clock check 378.5/65.5 ps SS (an ECO-laid HB2xp67 at 61.7 ps); power 129.95 mW (cells 27.02 mW)"
+clock-check-01,eddc138,check,,,,,,,,"clock checks split into clock-insertion and clock-skew, pending rows of own checks with figures: make own-verdict-cases fails a skew of 85.0 ps, an insertion of 378.5 ps and three missing sinks with the insertion row standing and leaves the listed figure open; on release 1.2's build made again at twelve threads (ECO route and hold pass as in the release) 364.5/36.2 ps SS and 273.5/48.2 ps FF, clock-insertion open at its listed 364.5 ps, clock-skew pass"

@@ -88,6 +88,9 @@ Sign-off
 Sign-off's power item reads 129.95 mW on the workload at TT against 132.36 mW in release 1.2, with 27.02 mW of
 cells against 29.43 mW, and 102.9 mW of macros unchanged.
 
+The other sign-off items had not ended when the session stopped, and the build was lost with the machine, so the
+verdict, the timing and electrical figures and the record comparison of this run are not recorded.
+
 Not checked
 -----------
 
