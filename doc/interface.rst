@@ -438,7 +438,7 @@ Each reset is asserted and released through a two-stage synchronizer in its own 
 
 - Every descriptor and lease event in the engine is discarded without a verdict, including those taken up to three cycles after ``core_rst_n`` falls. ``desc_ready``, ``lease_ready`` and ``verdict_valid`` are low from the third ``core_clk`` edge after ``core_rst_n`` falls. A verdict transferred before the third edge is valid.
 - All core registers, counters, the log, the staging and readback registers and the group table (active select 0, both lengths 0) return to 0.
-- When the reset is released, the learn unit clears every word of the 20 banks to zero, which is a valid, empty codeword. This takes 2,048 cycles. The register port takes requests again only when the clear has ended, and ``desc_ready`` and ``lease_ready`` rise at the 2,051st ``core_clk`` edge after ``core_rst_n`` rises.
+- When the reset is released, the learn unit clears every word of the 20 banks to zero, which is a valid, empty codeword. This takes 2,048 cycles. The register port takes requests again only when the clear has ended, and ``desc_ready`` and ``lease_ready`` rise at the 2,052nd ``core_clk`` edge after ``core_rst_n`` rises.
 - A register transfer that the management half had taken before the reset, and whose ``ctl_req`` is still high when the clear ends, is performed again after the clear. If it had not been acknowledged, it is acknowledged then, and a read returns the contents after the clear. A transfer already acknowledged keeps ``ctl_ack`` high and its read data, and a write is performed again with the fields taken at the request. A write can thus take effect twice.
 
 ``mgmt_rst_n`` alone:
